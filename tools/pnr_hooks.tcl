@@ -11,6 +11,12 @@ proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
+# Route globally on the layers' own tracks. Without -keep_to_tracks a route whose rounds stall lays the upper layers
+# off their tracks (GRT-9013) and still reports no overflow, and detailed routing cannot follow it there.
+proc global_route_on_tracks {args} {
+    global_route -keep_to_tracks {*}$args
+}
+
 # Count the router's rule markers on the routed design
 proc count_route_markers {} {
     tee -variable log {detailed_route -check_only}
