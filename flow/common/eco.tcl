@@ -59,7 +59,7 @@ if {$setup_misses + $hold_misses + $limit_misses > 0} {
     foreach inst $standing {
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental
+    global_route_on_tracks -end_incremental
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1
     global_connect

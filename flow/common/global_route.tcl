@@ -16,7 +16,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable route_log [list global_route -verbose -allow_congestion -congestion_report_file $out_dir/reports/5_1_congestion.rpt]
+
+# Keep every layer on its tracks, so that the overflow read below is the one that detailed routing meets. Allowed
+# off them, the top laid TopMetal1 wires between its tracks over the middle-column SRAMs, reported no overflow and
+# then left hundreds of TopMetal1 shorts.
+tee -variable route_log [list global_route_on_tracks -verbose -allow_congestion \
+    -congestion_report_file $out_dir/reports/5_1_congestion.rpt]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
     error "global route printed no congestion table"
 }
@@ -31,7 +36,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
-global_route -end_incremental
+global_route_on_tracks -end_incremental
 puts "global route: timing repaired"
 
 # Repair antennas before detailed routing, where diodes still have room
