@@ -31,13 +31,12 @@ set limit_misses [regexp -all -line {VIOLATED} $limit_log]
 puts "eco: $setup_misses setup, $hold_misses hold and $limit_misses limit misses before"
 
 if {$setup_misses + $hold_misses + $limit_misses > 0} {
-    # Keep the standing cells where they are, so that only new and resized cells move
+    # Note each placed cell's master, so that the cells that the repair leaves alone can be held in place later
     set block [ord::get_db_block]
-    set standing {}
+    set masters [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend standing $inst
+            dict set masters [$inst getName] [[$inst getMaster] getName]
         }
     }
 
@@ -54,6 +53,18 @@ if {$setup_misses + $hold_misses + $limit_misses > 0} {
         unset_dont_use $hold_cells
         repair_hold_misses $hold_margin
         set_dont_use $hold_cells
+    }
+
+    # Lock the unchanged cells while the new and resized ones are legalized, so that only those move. Locked during
+    # the repair too, they left it too few changes to recover a path that detailed routing had lengthened by 1.1 ns.
+    set standing {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend standing $inst
+        }
     }
     detailed_placement
     foreach inst $standing {
