@@ -30,3 +30,9 @@ proc count_route_markers {} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# Let setup repair spend area freely. On a routed design few cells change, and the router's own pricing of area
+# against slack otherwise stops short of a miss of a few percent of the period.
+proc favour_slack_over_area {} {
+    set_opt_config -area_per_period 20
+}
