@@ -3,8 +3,12 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $common_dir/parasitics.tcl
 
-# Read the routed design
-read_db $out_dir/5_2_route.odb
+# Read the routed design, or the result of an earlier round
+if {![info exists eco_input]} {
+    set eco_input 5_2_route
+    set eco_output 5_3_eco
+}
+read_db $out_dir/$eco_input.odb
 source $::env(RC_FILE)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -13,8 +17,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Time it on extracted wires
-read_routed_parasitics $out_dir/5_3_eco_before
-report_corners 5_3_eco_before
+read_routed_parasitics $out_dir/${eco_output}_before
+report_corners ${eco_output}_before
 
 # Find what misses its margin
 set hold_misses 0
@@ -41,6 +45,7 @@ if {$setup_misses + $hold_misses + $limit_misses > 0} {
     }
 
     # Repair a few cells at a time, and route only the nets that changed
+    favour_slack_over_area
     global_route -start_incremental
     if {$limit_misses > 0} {
         repair_design
@@ -72,21 +77,21 @@ if {$setup_misses + $hold_misses + $limit_misses > 0} {
     }
     global_route_on_tracks -end_incremental
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1
+        -output_drc $out_dir/reports/${eco_output}_drc.rpt -verbose 1
     global_connect
     puts "eco: repaired and routed again"
 }
 
 # Count what is left
 set markers [count_route_markers]
-set antennas [check_antennas -report_file $out_dir/reports/5_3_antennas.rpt]
+set antennas [check_antennas -report_file $out_dir/reports/${eco_output}_antennas.rpt]
 set faults [count_wiring_faults]
 puts "eco: $markers rule markers, $antennas antenna violations, $faults wiring faults"
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/$eco_output.odb
 
-read_routed_parasitics $out_dir/5_3_eco
-report_stage 5_3_eco
-report_corners 5_3_eco
+read_routed_parasitics $out_dir/$eco_output
+report_stage $eco_output
+report_corners $eco_output

@@ -3,7 +3,8 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # Read the routed design
-read_db $out_dir/5_3_eco.odb
+set fill_input [expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "5_3_eco"}]
+read_db $out_dir/$fill_input.odb
 
 # Fill every gap in the rows with plain fill cells and join them to the grid
 filler_placement $fill_cells

@@ -27,17 +27,25 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
 }
 puts "global route: overflow $overflow"
 
-# Repair on the global routes, and reroute only what the repair touched
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-detailed_placement
-global_route_on_tracks -end_incremental
-puts "global route: timing repaired"
+# Repair on the global routes, and reroute only what the repair touched. Rerouting around congestion can
+# lengthen nets that the repair had just mended, so repair again, up to three rounds, while setup misses.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    detailed_placement
+    global_route_on_tracks -end_incremental
+    estimate_parasitics -global_routing
+    set rerouted_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "global route: timing repaired, round %d, worst setup slack %.3f ns" $round $rerouted_slack]
+    if {$rerouted_slack >= 0} {
+        break
+    }
+}
 
 # Repair antennas before detailed routing, where diodes still have room
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

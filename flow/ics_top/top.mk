@@ -92,7 +92,7 @@ $(FLAT_REPORT): $(TOP_DIR)/views/ics_top.v $(TOP_DIR)/views/ics_top.spef $(VIEW_
 # Stages after placement. The clock tree is the top's own, with its trunk and H to the partitions. The other stages
 # are the common ones. $1 stage, $2 script, $3 stage before, $4 inputs beside the script.
 top_fast_libs = $(CELL_FAST_LIB) $(foreach sram,$(TOP_SRAMS),$(call sram_fast_lib,$(sram))) $(VIEW_DIR)/ics_path_fast.lib
-top_route_env = $(top_env) FAST_LIBS="$(top_fast_libs)" RCX_RULES=$(RCX_RULES) ECO_PARASITICS=$(ECO_PARASITICS)
+top_route_env = $(top_env) FAST_LIBS="$(top_fast_libs)" RCX_RULES=$(RCX_RULES) ECO_PARASITICS=$(ECO_PARASITICS) FILL_INPUT=5_4_eco
 top_route_inputs = $(top_common) $(view_files) flow/route.mk flow/common/parasitics.tcl
 
 define top_stage
@@ -110,7 +110,8 @@ $(eval $(call top_stage,4_2_repair,flow/common/repair.tcl,4_1_cts))
 $(eval $(call top_stage,5_1_grt,flow/common/global_route.tcl,4_2_repair))
 $(eval $(call top_stage,5_2_route,flow/common/detail_route.tcl,5_1_grt))
 $(eval $(call top_stage,5_3_eco,flow/common/eco.tcl,5_2_route,$$(wildcard $$(ECO_PARASITICS)/*.spef)))
-$(eval $(call top_stage,6_1_fill,flow/common/fill.tcl,5_3_eco))
+$(eval $(call top_stage,5_4_eco,flow/common/eco_again.tcl,5_3_eco,flow/common/eco.tcl))
+$(eval $(call top_stage,6_1_fill,flow/common/fill.tcl,5_4_eco))
 $(eval $(call top_stage,final,flow/common/final.tcl,6_1_fill))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
