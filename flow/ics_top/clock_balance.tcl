@@ -126,7 +126,8 @@ foreach {name sinks feeds offset} $groups {
         set names [lmap iterm $feeds {pin_name $iterm}]
         set pad [$block findInst [get_full_name [insert_buffer -buffer_cell $pad_cell -load_pins $names \
             -buffer_name clock_pad -net_name clock_pad_net]]]
-        place_clock_buffer $pad $x $y
+        # Stand each pad two rows above the one before, so that no two pads share a rail
+        place_clock_buffer $pad $x [expr {$y + 2 * $count * [[$pad getMaster] getHeight]}]
         $pad setPlacementStatus PLACED
         estimate_parasitics -placement
         set padded [mean_latency $sinks]

@@ -187,7 +187,8 @@ set row_height [$buffer_master getHeight]
 set tap_offset [expr {$tap_clearance * $dbu}]
 foreach {tap pins rows} [list sram $sram_pins -3 gate $gate_pins 0 register $register_pins 3] {
     set names [lmap iterm $pins {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    set root [clock_buffer -load_pins [get_pins $names] -buffer_name clock_root_$tap -net_name clock_tap_$tap]
+    set root [$block findInst [get_full_name [insert_buffer -buffer_cell $root_buffer -load_pins [get_pins $names] \
+        -buffer_name clock_root_$tap -net_name clock_tap_$tap]]]
     place_clock_buffer $root [expr {$center_x + $tap_offset}] [expr {$center_y + $rows * $row_height}]
     set tap_root($tap) $root
     lappend tap_nets [[[$root findITerm X] getNet] getName]

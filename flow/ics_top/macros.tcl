@@ -94,6 +94,21 @@ foreach inst $partitions {
         [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]
 }
 
+# Keep logic out of the rows between each partition and the die's north or south edge. The grid feeds those rows
+# only at the margins and the middle column, so their rails would carry their cells' current hundreds of microns.
+# The blockages are soft, so that the clock trunk's buffers and repair buffers may still stand there.
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - round($halo_x * $dbu)}]
+    set right [expr {[$box xMax] + round($halo_x * $dbu)}]
+    if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
+        set blockage [odb::dbBlockage_create $block $left [$core yMin] $right [$box yMin]]
+    } else {
+        set blockage [odb::dbBlockage_create $block $left [$box yMax] $right [$core yMax]]
+    }
+    $blockage setSoft
+}
+
 # Check that every macro lies in the core, on the grid and in its planned orientation, and that none overlaps another's halo
 set middle_left [expr {round(($margin + $side + $halo_x) * $dbu)}]
 set middle_right [expr {round(($die_width - $margin - $side - $halo_x) * $dbu)}]

@@ -26,22 +26,35 @@ set middle_offset [expr {$margin + $side + $halo_x + ($middle_span - $used + $co
 add_pdn_stripe -grid top -layer TopMetal1 -width $core_strap_width -spacing $strap_spacing -pitch $core_strap_pitch \
     -offset $middle_offset -number_of_straps $core_straps -starts_with POWER
 
-# Centre one TopMetal1 pair in each outer margin, between the core edge and the partitions
+# Reach the rail ends at both ends of the middle column, which lie farther than half a pitch from the nearest
+# strap of one net: VSS on the west side and VDD on the east
+set column_left [expr {$margin + $side + $halo_x - $core_left}]
+set column_right [expr {$die_width - $margin - $side - $halo_x - $core_left}]
+set first_strap_edge [expr {$middle_offset - $core_strap_width / 2}]
+set last_strap_edge [expr {$middle_offset + ($core_straps - 1) * $core_strap_pitch + $core_strap_pitch / 2 + $core_strap_width / 2}]
+foreach {offset net} [list [expr {($column_left + $first_strap_edge) / 2}] VSS [expr {($last_strap_edge + $column_right) / 2}] VDD] {
+    add_pdn_stripe -grid top -layer TopMetal1 -width $column_end_strap_width -pitch $core_strap_pitch -offset $offset \
+        -number_of_straps 1 -nets $net
+}
+
+# Lay TopMetal1 pairs over the rows of each outer margin, VDD and VSS in turn, so that the port buffers there
+# reach a stack of each net within a few microns
 set core_width [expr {double([$core dx]) / $dbu}]
-set pair_width [expr {2 * $margin_strap_width + $margin_strap_spacing}]
-set margin_gap [expr {($margin - $core_left - $pair_width) / 2}]
+set pair_width [expr {2 * ($margin_strap_width + $margin_strap_spacing)}]
+set margin_rows [expr {$margin - $halo_x - $core_left}]
+set margin_gap [expr {($margin_rows - $margin_strap_pairs * $pair_width + $margin_strap_spacing) / 2}]
 if {$margin_gap <= 0} {
-    error "a margin strap pair of $pair_width um does not fit in the margin"
+    error "$margin_strap_pairs margin strap pairs of $pair_width um do not fit over $margin_rows um of rows"
 }
 set west_offset [expr {$margin_gap + $margin_strap_width / 2}]
-set east_offset [expr {$die_width - $margin + $margin_gap - $core_left + $margin_strap_width / 2}]
+set east_offset [expr {$die_width - $margin + $halo_x - $core_left + $margin_gap + $margin_strap_width / 2}]
 foreach {offset first} [list $west_offset POWER $east_offset GROUND] {
     add_pdn_stripe -grid top -layer TopMetal1 -width $margin_strap_width -spacing $margin_strap_spacing \
-        -pitch [expr {2 * $pair_width}] -offset $offset -number_of_straps 1 -starts_with $first
+        -pitch $pair_width -offset $offset -number_of_straps $margin_strap_pairs -starts_with $first
 }
 
 # Count the feed of each rail, leaving out the TopMetal1 of the partitions
-set feed_width [expr {$core_straps * $core_strap_width + 2 * $margin_strap_width}]
+set feed_width [expr {$core_straps * $core_strap_width + 2 * $margin_strap_pairs * $margin_strap_width}]
 if {$feed_width < $feed_width_needed} {
     error "TopMetal1 feed of $feed_width um a rail, $feed_width_needed um needed"
 }

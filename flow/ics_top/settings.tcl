@@ -47,10 +47,12 @@ set south_pins {rst_n scan_en test_mode scan_in* scan_out*}
 
 # Power grid
 set rail_width 0.44
-set core_strap_width 9.0
-set core_strap_pitch 67.2
-set margin_strap_width 9.6
-set margin_strap_spacing 2.4
+set core_strap_width 4.8
+set core_strap_pitch 33.6
+set margin_strap_width 3.6
+set margin_strap_spacing 2.0
+set margin_strap_pairs 2
+set column_end_strap_width 4.0
 set crossing_strap_width 10.0
 set crossing_strap_pitch 100.8
 set strap_via_columns 2
@@ -91,6 +93,12 @@ set setup_margin 0.5
 
 # Clock tree, leaves no larger than Liberty's fanout limit
 set cts_cluster_size 8
+
+# Build the trees and their roots from buffers of at most eight times drive. A sg13g2_buf_16 at the clock rate
+# draws 30 to 70 uA, more than a rail finger of its neighbours may carry at the electromigration limit. Trees of
+# sg13g2_buf_4 at most took the insertion delay to 4.9 ns, over its limit.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set root_buffer sg13g2_buf_8
 
 # Clock trunk and H-tree
 set clock_buffer sg13g2_buf_16
