@@ -3,6 +3,7 @@
 EM_LEVELS = ics_path ics_top
 EM_RUN ?= $(BUILD)/signoff/$(LEVEL)
 EM_REPORT ?= $(BUILD)/checks/em/$(LEVEL).rpt
+EM_EXCERPT ?= $(BUILD)/checks/em/$(LEVEL).excerpt
 em_lefs_ics_path = $(path_lefs)
 em_lefs_ics_top = $(top_lefs)
 
@@ -29,4 +30,5 @@ check-em:
 		--tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(em_lefs_$(LEVEL)) --load $(EM_LOAD) --share $(EM_SHARE) \
 		--reference-celsius $(EM_REFERENCE_CELSIUS) --reference-years $(EM_REFERENCE_YEARS) \
 		--target-celsius $(EM_TARGET_CELSIUS) --target-years $(EM_TARGET_YEARS) \
-		--exponent $(EM_EXPONENT) --activation-ev $(EM_ACTIVATION_EV) --report $(EM_REPORT)
+		--exponent $(EM_EXPONENT) --activation-ev $(EM_ACTIVATION_EV) --report $(EM_REPORT) \
+		--name $(LEVEL) --excerpt $(EM_EXCERPT)

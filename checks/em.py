@@ -24,7 +24,10 @@ NAMED_BLOCKS = ("LAYER", "VIA", "VIARULE", "SITE", "MACRO")
 UNNAMED_BLOCKS = ("UNITS", "PROPERTYDEFINITIONS", "SPACING")
 
 Via = namedtuple("Via", "name cut_layer cuts metal")
-Result = namedtuple("Result", "usage net layer kind where size amperes density allowed unit")
+Result = namedtuple("Result", "usage net layer kind where size amperes density allowed unit point")
+
+# Names of the special wiring by its DEF shape
+WIRING = {"FOLLOWPIN": "rail", "STRIPE": "strap", "RING": "ring", "COREWIRE": "core wire", "BLOCKWIRE": "block wire"}
 
 
 class CheckError(Exception):
@@ -220,6 +223,8 @@ class Layout:
         self.connections = defaultdict(set)
         self.use = {}
         self.shapes = defaultdict(list)
+        self.owners = defaultdict(list)
+        self.grids = {}
         self.placed_vias = defaultdict(list)
 
     def read(self, path):
@@ -250,6 +255,27 @@ class Layout:
                 reader(statement[1:], f"{path} {name} {statement[1]}")
             index = stop + 1
         return end + 2
+
+    def add_shape(self, net, layer, rect, owner):
+        self.shapes[(net, layer)].append(rect)
+        self.owners[(net, layer)].append(owner)
+
+    def grid(self, net, layer):
+        if (net, layer) not in self.grids:
+            self.grids[(net, layer)] = Grid(self.shapes.get((net, layer), []), lambda rect: rect)
+        return self.grids[(net, layer)]
+
+    # Name the widest shape of the net at a point, which is the one that sets the width there
+    def owner_at(self, net, layer, x, y):
+        grid = self.grid(net, layer)
+        best = None
+        for index in grid.near_indices(x, y, x, y):
+            rect = grid.items[index]
+            if contains(rect, x, y):
+                size = min(rect[2] - rect[0], rect[3] - rect[1])
+                if best is None or size > best[0]:
+                    best = (size, self.owners[(net, layer)][index])
+        return best or (0.0, "no shape")
 
     def um(self, word, where):
         return number(word, where) / self.units
@@ -324,7 +350,7 @@ class Layout:
             if net is None or place is None:
                 continue
             for layer, rect in port_rects:
-                self.shapes[(net, layer)].append(transform(rect, place[2], 0.0, 0.0, place[0], place[1]))
+                self.add_shape(net, layer, transform(rect, place[2], 0.0, 0.0, place[0], place[1]), f"port {net}")
 
     def read_special_net(self, statement, where):
         net = statement[0]
@@ -335,6 +361,7 @@ class Layout:
         layer = None
         width = 0.0
         last = None
+        shape = None
         while position < len(statement):
             word = statement[position]
             following = statement[position + 1] if position + 1 < len(statement) else None
@@ -342,17 +369,20 @@ class Layout:
             # Start a path on a layer with its width
             if word == "+" and following in ("ROUTED", "FIXED", "COVER", "SHIELD"):
                 position += 3 if following == "SHIELD" else 2
-                layer, width, last = statement[position], self.um(statement[position + 1], where), None
+                layer, width, last, shape = statement[position], self.um(statement[position + 1], where), None, None
                 position += 2
             elif word == "NEW":
-                layer, width, last = statement[position + 1], self.um(statement[position + 2], where), None
+                layer, width, last, shape = statement[position + 1], self.um(statement[position + 2], where), None, None
+                position += 3
+            elif word == "+" and following == "SHAPE":
+                shape = statement[position + 2]
                 position += 3
             elif word == "+" and following == "USE":
                 self.use[net] = statement[position + 2]
                 position += 3
             elif word == "+" and following == "RECT":
                 x0, y0, x1, y1 = (self.um(value, where) for value in coordinates(statement[position + 3:position + 9], 4))
-                self.shapes[(net, statement[position + 2])].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                self.add_shape(net, statement[position + 2], (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), "patch")
                 position += 9
             elif word == "+" and following in ("POLYGON", "VIA"):
                 raise CheckError(f"{where}: this check does not read {following} wiring")
@@ -364,7 +394,7 @@ class Layout:
                 x = last[0] if last and statement[position + 1] == "*" else self.um(statement[position + 1], where)
                 y = last[1] if last and statement[position + 2] == "*" else self.um(statement[position + 2], where)
                 if last is not None and width > 0:
-                    self.add_path(net, layer, width, last, (x, y), where)
+                    self.add_path(net, layer, width, last, (x, y), where, WIRING.get(shape, "wire"))
                 last = (x, y)
                 position = statement.index(")", position) + 1
             elif word in self.vias and last is not None:
@@ -375,13 +405,13 @@ class Layout:
             else:
                 position += 1
 
-    def add_path(self, net, layer, width, start, end, where):
+    def add_path(self, net, layer, width, start, end, where, owner):
         (x0, y0), (x1, y1) = start, end
         half = width / 2
         if y0 == y1:
-            self.shapes[(net, layer)].append((min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+            self.add_shape(net, layer, (min(x0, x1), y0 - half, max(x0, x1), y0 + half), owner)
         elif x0 == x1:
-            self.shapes[(net, layer)].append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+            self.add_shape(net, layer, (x0 - half, min(y0, y1), x0 + half, max(y0, y1)), owner)
         else:
             raise CheckError(f"{where}: this check does not read a slanted {layer} wire")
 
@@ -389,7 +419,7 @@ class Layout:
         x, y = point
         self.placed_vias[(net, via.cut_layer)].append((x, y, via))
         for layer, rect in via.metal:
-            self.shapes[(net, layer)].append((rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y))
+            self.add_shape(net, layer, (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y), f"via {via.name}")
 
     def add_cell_pins(self, nets):
         missing = set()
@@ -404,7 +434,7 @@ class Layout:
                         continue
                     for layer, rect in rects:
                         moved = (rect[0] + origin_x, rect[1] + origin_y, rect[2] + origin_x, rect[3] + origin_y)
-                        self.shapes[(net, layer)].append(transform(moved, orient, width, height, x, y))
+                        self.add_shape(net, layer, transform(moved, orient, width, height, x, y), f"{name} ({master})")
         return missing
 
 
@@ -422,11 +452,14 @@ class Grid:
             for row in range(math.floor(y0 / BUCKET_UM), math.floor(y1 / BUCKET_UM) + 1):
                 yield (column, row)
 
-    def near(self, x0, y0, x1, y1):
+    def near_indices(self, x0, y0, x1, y1):
         found = set()
         for key in self.keys(x0, y0, x1, y1):
             found.update(self.buckets.get(key, ()))
-        return [self.items[index] for index in sorted(found)]
+        return sorted(found)
+
+    def near(self, x0, y0, x1, y1):
+        return [self.items[index] for index in self.near_indices(x0, y0, x1, y1)]
 
 
 def via_box(via, x, y, layer=None):
@@ -513,6 +546,8 @@ def read_currents(path, library):
             rows.append((fields[0], values[0], values[1], fields[3], values[2], values[3], abs(values[4])))
     if not rows:
         raise CheckError(f"{path}: no currents")
+    if not any(row[6] for row in rows):
+        raise CheckError(f"{path}: none of its {len(rows)} rows carries current")
     return rows
 
 
@@ -526,17 +561,14 @@ def cut_between(library, lower, upper):
 def check_net(net, rows, layout, library, arguments, factor):
     results = []
     unmapped = []
-    grids = {}
     via_grids = {}
     via_current = defaultdict(float)
 
     # Judge each segment by its width
     for layer0, x0, y0, layer1, x1, y1, amperes in rows:
         if layer0 == layer1:
-            if layer0 not in grids:
-                grids[layer0] = Grid(layout.shapes.get((net, layer0), []), lambda rect: rect)
             straight = x0 == x1 or y0 == y1
-            width = (wire_width if straight else link_width)(grids[layer0], x0, y0, x1, y1)
+            width = (wire_width if straight else link_width)(layout.grid(net, layer0), x0, y0, x1, y1)
             if not width:
                 unmapped.append(f"{layer0} from ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
                 continue
@@ -544,7 +576,8 @@ def check_net(net, rows, layout, library, arguments, factor):
             density = arguments.load * amperes * 1e3 / width
             results.append(Result(density / allowed, net, layer0, "wire" if straight else "link",
                                   f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})", f"{width:.2f} um",
-                                  amperes, density, allowed, "mA/um"))
+                                  amperes, density, allowed, "mA/um",
+                                  [((x0 + x1) / 2, (y0 + y1) / 2)] if straight else [(x0, y0), (x1, y1)]))
             continue
 
         # Find the placed via on the row's cut layer
@@ -571,13 +604,51 @@ def check_net(net, rows, layout, library, arguments, factor):
         allowed = arguments.share * factor * library.limit[cut]
         density = arguments.load * amperes * 1e3 / cuts
         results.append(Result(density / allowed, net, cut, "via", f"({x:.2f}, {y:.2f}) {name}", f"{cuts} cuts",
-                              amperes, density, allowed, "mA/cut"))
+                              amperes, density, allowed, "mA/cut", [(x, y)]))
     return results, unmapped, idle
 
 
-def describe(result):
+# Name the shape that sets the width, which for a link is the narrower of the shapes at its ends
+def owner(result, layout):
+    if result.kind == "via":
+        return ""
+    return "  in " + min(layout.owner_at(result.net, result.layer, x, y) for x, y in result.point)[1]
+
+
+def describe(result, layout):
     return (f"{100 * result.usage:6.1f}%  {result.size:>9}  {result.amperes * 1e3:8.4f} mA  "
-            f"{result.density:7.4f} of {result.allowed:.4f} {result.unit:<6}  {result.where}")
+            f"{result.density:7.4f} of {result.allowed:.4f} {result.unit:<6}  {result.where}{owner(result, layout)}")
+
+
+def unit_of(library, layer):
+    return "mA/cut" if library.kind[layer] == "CUT" else "mA/um"
+
+
+# Write the few lines that a run record quotes: each layer's allowed density and the worst share on each net
+def excerpt(name, nets, everything, library, layout, arguments, factor, verdict_line):
+    lines = [f"em {name}: allowed {arguments.share:g} x {factor:.4f} x the kit's limit at {arguments.load:g} times the "
+             f"workload current ({arguments.target_years:g} years at {arguments.target_celsius:g} C, "
+             f"n = {arguments.exponent:g}, Ea = {arguments.activation_ev:g} eV)",
+             f"  {'layer':<10} {'allowed':>14} " + " ".join(f"{net:>7}" for net in nets) + "  worst member"]
+    for layer in library.layers:
+        if layer not in library.limit:
+            continue
+        allowed = f"{arguments.share * factor * library.limit[layer]:.4f} {unit_of(library, layer)}"
+        members = [result for result in everything if result.layer == layer]
+        if not members:
+            lines.append(f"  {layer:<10} {allowed:>14} " + " ".join(f"{'-':>7}" for _ in nets) + "  no current")
+            continue
+        shares = []
+        for net in nets:
+            on_net = [result for result in members if result.net == net]
+            shares.append(f"{100 * max(on_net).usage:6.1f}%" if on_net else f"{'-':>7}")
+        worst = max(members)
+        place = worst.where.split(" to ")[0].split(" via")[0]
+        current = f"{worst.amperes * 1e3:.2f} mA" if worst.amperes >= 1e-3 else f"{worst.amperes * 1e6:.1f} uA"
+        lines.append(f"  {layer:<10} {allowed:>14} " + " ".join(shares) + f"  {worst.net} {worst.kind} {place}"
+                     f"{owner(worst, layout).replace('  in', ' in')}, {current} on {worst.size}")
+    lines.append(verdict_line)
+    return lines
 
 
 def main():
@@ -596,10 +667,13 @@ def main():
     parser.add_argument("--activation-ev", type=float, required=True)
     parser.add_argument("--worst", type=int, default=10, help="items to list over both nets")
     parser.add_argument("--report")
+    parser.add_argument("--name", default="", help="level named in the excerpt")
+    parser.add_argument("--excerpt", help="file for the lines that a run record quotes")
     arguments = parser.parse_args()
 
     lines = []
     verdict = "FAIL"
+    short = []
     try:
         # Read the kit's limits and the abstracts
         library = Library()
@@ -648,9 +722,13 @@ def main():
             groups = defaultdict(list)
             for result in results:
                 groups[(library.layers.index(result.layer), result.kind)].append(result)
-            for key in sorted(groups):
-                worst = max(groups[key])
-                lines.append(f"  {worst.layer:<10} {worst.kind:<5} {len(groups[key]):>6}  {describe(worst)}")
+            for index, layer in enumerate(library.layers):
+                kinds = sorted(kind for position, kind in groups if position == index)
+                if not kinds and layer in library.limit:
+                    lines.append(f"  {layer:<10} {'-':<5} {0:>6}  no current on this layer")
+                for kind in kinds:
+                    worst = max(groups[(index, kind)])
+                    lines.append(f"  {layer:<10} {kind:<5} {len(groups[(index, kind)]):>6}  {describe(worst, layout)}")
             over = sum(1 for result in results if result.usage > 1.0)
             if over:
                 lines.append(f"  {over} items over the allowed density")
@@ -669,19 +747,24 @@ def main():
         everything.sort(reverse=True)
         lines.append(f"worst {arguments.worst}")
         for result in everything[:arguments.worst]:
-            lines.append(f"  {result.net:<4} {result.layer:<10} {result.kind:<5} {describe(result)}")
+            lines.append(f"  {result.net:<4} {result.layer:<10} {result.kind:<5} {describe(result, layout)}")
         verdict = "FAIL" if reasons else "PASS"
         worst = everything[0]
         lines.append(f"em: {verdict}, " + "".join(reason + ", " for reason in reasons)
                      + f"worst {100 * worst.usage:.1f}% of the allowed density ({worst.net} {worst.layer} {worst.kind})")
+        short = excerpt(arguments.name, nets, everything, library, layout, arguments, factor, lines[-1])
     except CheckError as error:
         lines.append(f"em: FAIL, {error}")
+        short = [f"em {arguments.name}: FAIL, {error}"]
 
     text = "\n".join(lines)
     print(text, flush=True)
     if arguments.report:
         Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.report).write_text(text + "\n")
+    if arguments.excerpt:
+        Path(arguments.excerpt).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.excerpt).write_text("\n".join(short) + "\n")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
