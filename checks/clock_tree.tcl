@@ -40,6 +40,15 @@ foreach copy $copies {
 }
 sta::worst_slack_cmd max
 
+# List the drivers of nets without parasitics, on which a clock arrival would count no wire
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated [dict create]
+foreach line [split $text "\n"] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+        dict set unannotated $name 1
+    }
+}
+
 # Name the level that holds a pin, the top or a partition copy
 proc level_of {pin} {
     set name [get_full_name $pin]
@@ -58,6 +67,7 @@ set sinks {}
 set untreed 0
 set first_untreed ""
 set visited [dict create]
+set bare {}
 for {set index 0} {$index < [llength $queue]} {incr index} {
     lassign [lindex $queue $index] vertex level stages
     set pin [$vertex pin]
@@ -72,6 +82,9 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
         set edge [$edges next]
         set role [$edge role]
         if {$role eq "wire"} {
+            if {[dict exists $unannotated [get_full_name $pin]] && [get_full_name $pin] ni $bare} {
+                lappend bare [get_full_name $pin]
+            }
             set load [$edge to_pin]
             set load_level [level_of $load]
             set load_stages [expr {$load_level eq $level ? $stages : 0}]
@@ -103,6 +116,9 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
 }
 if {[llength $sinks] == 0} {
     error "clock: no clock pin is reached from port $clock_port"
+}
+if {[llength $bare] > 0} {
+    error "clock: [llength $bare] clock nets have no parasitics, such as [lrange $bare 0 2]"
 }
 if {$untreed > 0} {
     puts "clock: FAIL, no clock tree: $untreed of [llength $sinks] clock pins, such as $first_untreed, are reached from their level's clock input through no buffer"
