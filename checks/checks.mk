@@ -9,6 +9,9 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 CLOCK_INSERTION_NS = 4.6
 CLOCK_SKEW_NS = 0.7
 
+# Scan shift at the tester's 25 MHz
+SCAN_PERIOD_NS = 40
+
 # Liberty of every cell and SRAM of both levels, at each corner that flat timing reads
 check_srams = $(TOP_SRAMS) $(PATH_SRAMS)
 check_libs_slow = $(CELL_SLOW_LIB) $(foreach sram,$(check_srams),$(call sram_slow_lib,$(sram)))
@@ -73,7 +76,7 @@ check-scan-shift:
 	$(check_stage)
 	python3 checks/scan_shift.py --top-netlist $(sim_top_netlist) --partition-netlist $(sim_path_netlist) \
 		--top-chains $(TOP_DIR)/scan_chains.txt --partition-chains $(PATH_DIR)/scan_chains.txt \
-		--simulator "$(SIM_RUN)" --work $(CHECK_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
+		--period-ns $(SCAN_PERIOD_NS) --simulator "$(SIM_RUN)" --work $(CHECK_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
 
 # Look for unknown control outputs after reset, in the RTL and in the netlists
 check-xprop:

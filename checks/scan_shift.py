@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--partition-netlist", required=True)
     parser.add_argument("--top-chains", required=True)
     parser.add_argument("--partition-chains", required=True)
+    parser.add_argument("--period-ns", type=float, required=True, help="shift clock period")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=float, default=1800)
@@ -100,9 +101,17 @@ def main():
     file_list = work / "files.f"
     bench = Path(__file__).with_name("scan_shift_tb.v")
     write_list(file_list, kit_models() + [options.partition_netlist, options.top_netlist, str(bench)])
-    _, seconds = run(options.simulator, ["-f", str(file_list), f"+cycles={cycles}", f"+record={record}"],
-                     work / "simulation.log", options.timeout, "scan shift:")
+    text, seconds = run(options.simulator, ["-f", str(file_list), f"+cycles={cycles}", f"+record={record}",
+                                            f"+period_ns={options.period_ns:g}"],
+                        work / "simulation.log", options.timeout, "scan shift:")
     print(f"scan shift: simulated in {seconds:.0f} s")
+
+    # Check that the bench shifted at the rate asked for
+    rate = re.search(r"^scan shift: (\d+) cycles at ([\d.]+) ns$", text, re.M)
+    if not rate or abs(float(rate[2]) - options.period_ns) > 0.05:
+        raise CheckError(f"the bench did not report shifting at {options.period_ns:g} ns")
+    print(f"scan shift: netlists {options.top_netlist} and {options.partition_netlist}, "
+          f"shift clock {1000 / options.period_ns:g} MHz")
     need_files([record])
     inputs, outputs = read_record(record, cycles)
 
@@ -120,10 +129,11 @@ def main():
             failures += 1
         print(f"{bit:>4}  {name:<24} {length:>7} {lag if lag else 'none':>9}  {result}")
 
+    flops = sum(length for _, length in lengths.values())
     if failures:
         print(f"scan shift: FAIL, {failures} of {len(lengths)} chains")
         return 1
-    print(f"scan shift: PASS, {len(lengths)} chains")
+    print(f"scan shift: PASS, {len(lengths)} chains of {flops} flops in all, at {1000 / options.period_ns:g} MHz")
     return 0
 
 

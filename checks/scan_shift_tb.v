@@ -4,9 +4,9 @@
 
 module scan_shift_tb;
 
-    localparam real SHIFT_PERIOD = 40.0;
     localparam integer CHAINS = 11;
 
+    real shift_period;
     reg clk = 1'b0;
     reg [10:0] scan_in = 11'd0;
     wire [10:0] scan_out;
@@ -54,7 +54,14 @@ module scan_shift_tb;
         .scan_out    (scan_out)
     );
 
-    always #(SHIFT_PERIOD / 2.0) clk = !clk;
+    // Take the tester clock's period from the check, so that the rate is set in one place
+    initial begin
+        if (!$value$plusargs("period_ns=%f", shift_period) || shift_period <= 0.0) begin
+            $display("scan shift: +period_ns=NS is needed");
+            $fatal(1);
+        end
+        forever #(shift_period / 2.0) clk = !clk;
+    end
 
     // Seed one 16-bit LFSR for each chain
     reg [15:0] lfsr [0:CHAINS-1];
@@ -81,7 +88,7 @@ module scan_shift_tb;
             $display("scan shift: cannot write %0s", record_name);
             $fatal(1);
         end
-        $display("scan shift: %0d cycles at %0.1f ns", cycles, SHIFT_PERIOD);
+        $display("scan shift: %0d cycles at %0.1f ns", cycles, shift_period);
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
