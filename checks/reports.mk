@@ -1,0 +1,88 @@
+# Release reports of the final databases
+
+REPORT_DIR = $(BUILD)/reports
+REPORT_LEVELS = ics_path ics_top
+REPORT_FINALS = $(foreach dir,$(PATH_DIR) $(TOP_DIR),$(addprefix $(dir)/,final.odb final.def final.v final.gds))
+
+# The merged top GDS carries the date of its merge, so its hash changes with every merge. No report reads it.
+REPORT_UNREAD = $(TOP_DIR)/final.gds
+
+# The specification's supply, and its static drop limit for both levels at 1.25 times the workload
+SUPPLY_VOLTS = 1.2
+IR_LOAD = 1.25
+IR_LIMIT_PCT = 2
+IR_MAP_WIDTH = 1200
+IR_MAP_HEIGHT = 520
+IR_MAP_PNG ?= $(REPORT_DIR)/ir_drop_top.png
+
+# The bench's memory test runs, as the design description names them
+BIST_RUNS = bist bist_fault
+
+REPORT_STEPS = em ir clock bist scan
+REPORT_FILES = $(foreach level,$(REPORT_LEVELS),$(REPORT_DIR)/em_$(level).rpt) $(REPORT_DIR)/ir_drop.rpt \
+	$(REPORT_DIR)/clock.rpt $(REPORT_DIR)/bist.rpt $(REPORT_DIR)/scan_shift.rpt
+
+.PHONY: reports report-signoff $(addprefix report-,$(REPORT_STEPS))
+
+# Bring the final databases and their sign-off runs up to date, then run every report even when one before it
+# fails, and fail if any did. Each report-* target alone builds nothing and reads what stands in the build folder.
+reports: report-signoff
+	@failed=0; for step in $(REPORT_STEPS); do \
+		echo "reports: $$step"; \
+		if ! $(MAKE) --no-print-directory report-$$step; then echo "reports: FAILED $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	mkdir -p $(REPORT_DIR); : > $(REPORT_DIR)/summary.txt; \
+	for file in $(REPORT_FILES); do \
+		grep -E '^[a-z ]+: (PASS|FAIL)' $$file >> $(REPORT_DIR)/summary.txt 2> /dev/null || \
+			{ echo "reports: no verdict in $$file" >> $(REPORT_DIR)/summary.txt; failed=$$((failed + 1)); }; \
+	done; \
+	cat $(REPORT_DIR)/summary.txt; \
+	echo "reports: $$failed steps failed, reports in $(REPORT_DIR)"; test $$failed -eq 0
+
+# Make the whole sign-off of each level again where its run did not read the final databases as they stand
+report-signoff: $(REPORT_FINALS)
+	@mkdir -p $(REPORT_DIR)
+	for level in $(REPORT_LEVELS); do \
+		python3 checks/signoff_current.py --run $(SIGNOFF_DIR)/$$level --skip $(REPORT_UNREAD) || \
+			$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level || exit 1; \
+		python3 checks/signoff_current.py --run $(SIGNOFF_DIR)/$$level --skip $(REPORT_UNREAD) || exit 1; \
+	done
+
+# Electromigration of each level, and the excerpt for a run record
+report-em:
+	@mkdir -p $(REPORT_DIR)
+	status=0; for level in $(REPORT_LEVELS); do \
+		$(MAKE) --no-print-directory check-em LEVEL=$$level EM_REPORT=$(REPORT_DIR)/em_$$level.rpt \
+			EM_EXCERPT=$(REPORT_DIR)/em_$$level.excerpt || status=1; \
+	done; \
+	cat $(foreach level,$(REPORT_LEVELS),$(REPORT_DIR)/em_$(level).excerpt) > $(REPORT_DIR)/em_excerpt.txt; \
+	cat $(REPORT_DIR)/em_excerpt.txt; exit $$status
+
+# Static drop of each rail at both levels, and the top's drop map
+report-ir:
+	python3 checks/ir_drop.py $(foreach level,$(REPORT_LEVELS),--level $(level) $(SIGNOFF_DIR)/$(level) signoff/$(level).toml) \
+		--power-net VDD --ground-net VSS --supply-volts $(SUPPLY_VOLTS) --load $(IR_LOAD) --limit-pct $(IR_LIMIT_PCT) \
+		--map-level ics_top --def $(SIGNOFF_DIR)/ics_top/layout/final.def --lef $(top_lefs) \
+		--map $(REPORT_DIR)/ir_map.json --report $(REPORT_DIR)/ir_drop.rpt
+	$(KLAYOUT) -zz -rd data=$(REPORT_DIR)/ir_map.json -rd out=$(IR_MAP_PNG) \
+		-rd image_width=$(IR_MAP_WIDTH) -rd image_height=$(IR_MAP_HEIGHT) -r checks/ir_map.py
+	@test -s $(IR_MAP_PNG)
+
+# Clock insertion and skew from the clk port over both levels, and the trunk's rule in the routed top
+report-clock:
+	@mkdir -p $(REPORT_DIR)
+	rm -f $(BUILD)/checks/final/clock_tree.rpt $(BUILD)/checks/final/clock_trunk.rpt
+	status=0; $(MAKE) --no-print-directory check-clock STAGE=final 2>&1 | tee $(REPORT_DIR)/clock.log || status=1; \
+	{ sed -n '1,10p' $(BUILD)/checks/final/clock_tree.rpt; cat $(BUILD)/checks/final/clock_trunk.rpt; \
+		grep -oE 'clock( trunk)?: .*' $(REPORT_DIR)/clock.log; } > $(REPORT_DIR)/clock.rpt 2> /dev/null; exit $$status
+
+# The bench's memory test runs on the routed netlists of both levels
+report-bist:
+	python3 checks/bench_netlist.py --design designs/ics_top.json --bench-list tb/ics_top_tb.f --rtl $(RTL_DIR) \
+		--top-netlist $(TOP_DIR)/final.v --partition-netlist $(PATH_DIR)/final.v --runs $(BIST_RUNS) \
+		--simulator "$(SIM_RUN)" --work $(REPORT_DIR)/bist --timeout $(CHECK_TIMEOUT) --report $(REPORT_DIR)/bist.rpt
+
+# Scan shift through the eleven chains of the routed netlists
+report-scan:
+	@mkdir -p $(REPORT_DIR)
+	$(MAKE) --no-print-directory check-scan-shift STAGE=final 2>&1 | tee $(REPORT_DIR)/scan_shift.rpt
