@@ -152,13 +152,19 @@ signoff: final-path final-top
 	done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
-# Pictures of the routed levels from their GDS, drawn without the TopMetal supply layers (125, 126, 133, 134)
-GDS_PICTURE = $(KLAYOUT) -zz -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd hidden="125 126 133 134" -r flow/common/gds_picture.py
+# Pictures of the routed levels from their GDS, without the supply grid and with the blocks outlined.
+# TopVia2 and TopMetal2 (133, 134) carry only the supply. The grid's Metal5 straps are 2 um wide and its TopMetal1
+# straps 4 um or more, wider than any signal wire (0.4 um and 1.64 um), so the width tells them apart. Every cell's
+# prBoundary (189) and the text layers (63, datatype 25) are hidden too, and the routing layers drawn darker.
+GDS_PICTURE = $(KLAYOUT) -zz -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd hidden="63 133 134 189" -rd hidden_datatypes=25 \
+	-rd straps="67:2.0 126:4.0" -rd grid_vias='^VIA_via[0-9]_[0-9]_' \
+	-rd blocks='^(ics_path|RM_IHPSG13_[12]P_[0-9]+x[0-9]+_c2_bm_bist)$$' \
+	-rd dimmed="10 19 29 30 49 50 66 67 125 126" -r flow/common/gds_picture.py
 
 .PHONY: readme-picture
 readme-picture: $(TOP_DIR)/final.gds $(PATH_DIR)/final.gds
-	$(GDS_PICTURE) -rd gds=$(TOP_DIR)/final.gds -rd width=680 -rd height=454 -rd out=doc/images/ics_top_final.png
-	$(GDS_PICTURE) -rd gds=$(PATH_DIR)/final.gds -rd width=400 -rd height=400 -rd out=doc/images/ics_path_final.png
+	$(GDS_PICTURE) -rd gds=$(TOP_DIR)/final.gds -rd width=1000 -rd height=667 -rd out=doc/images/ics_top_final.png
+	$(GDS_PICTURE) -rd gds=$(PATH_DIR)/final.gds -rd width=1000 -rd height=1000 -rd out=doc/images/ics_path_final.png
 	@test -s doc/images/ics_top_final.png && test -s doc/images/ics_path_final.png
 
 # Hand-off views of the top for chip integration, rebuilt from the routed databases

@@ -1,24 +1,140 @@
 # Layout picture from a GDS
 
+import re
+import struct
+import sys
+import zlib
+
+import klayout.db as db
 import klayout.lay as lay
 
-# Load the merged layout with the kit's colours
-view = lay.LayoutView()
-view.load_layout(gds, 0)
-view.load_layer_props(lyp)
-view.max_hier()
+OUTLINE_LAYER = db.LayerInfo(1000, 0, "outline")
 
-# Hide the top supply layers, which would cover the whole die
-hidden_layers = [int(number) for number in hidden.split()]
+
+def numbers(text):
+    return {int(word) for word in text.split()}
+
+
+# Arguments come as KLayout variables (-rd name=value), lists separated by spaces
+arguments = globals()
+hidden_layers = numbers(arguments.get("hidden", ""))
+hidden_datatypes = numbers(arguments.get("hidden_datatypes", ""))
+strap_widths = {int(layer): float(width) for layer, width in
+                (word.split(":") for word in arguments.get("straps", "").split())}
+grid_vias = re.compile(arguments.get("grid_vias", "^$"))
+blocks = re.compile(arguments.get("blocks", "^$"))
+dimmed_layers = numbers(arguments.get("dimmed", ""))
+dimming = int(arguments.get("dimming", "-96"))
+
+
+def narrow_side(shape):
+    if shape.is_path():
+        return shape.path_dwidth
+    box = shape.dbbox()
+    return min(box.width(), box.height())
+
+
+# Note that a strap is told from a signal wire by its width alone, so the width given for a layer must lie above
+# every signal width on it
+def remove_grid(layout):
+    removed = 0
+    for index in layout.layer_indexes():
+        number = layout.get_info(index).layer
+        for cell in layout.each_cell():
+            shapes = cell.shapes(index)
+            if number in hidden_layers:
+                removed += shapes.size()
+                shapes.clear()
+            elif number in strap_widths:
+                straps = [shape for shape in shapes.each() if narrow_side(shape) >= strap_widths[number] - 1e-6]
+                for shape in straps:
+                    shapes.erase(shape)
+                removed += len(straps)
+    vias = 0
+    for cell in layout.each_cell():
+        arrays = [instance for instance in cell.each_inst() if grid_vias.search(instance.cell.name)]
+        for instance in arrays:
+            instance.delete()
+        vias += len(arrays)
+    return removed, vias
+
+
+# Collect the box of every placed block in the top cell's frame, looking only into cells that hold blocks
+def block_boxes(layout, top):
+    block_cells = {cell.cell_index() for cell in layout.each_cell() if blocks.search(cell.name)}
+    holding = set()
+    for index in layout.each_cell_bottom_up():
+        if any(child in holding or child in block_cells for child in layout.cell(index).each_child_cell()):
+            holding.add(index)
+    found = []
+
+    def visit(cell, trans):
+        for instance in cell.each_inst():
+            for element in instance.cell_inst.each_cplx_trans():
+                if instance.cell_index in block_cells:
+                    found.append(instance.cell.bbox().transformed(trans * element))
+                if instance.cell_index in holding:
+                    visit(instance.cell, trans * element)
+
+    visit(top, db.ICplxTrans())
+    return found
+
+
+# Mark the file as generated, in a text chunk after the header
+def tag_png(path, text):
+    data = open(path, "rb").read()
+    body = b"Comment\0" + text.encode("latin-1")
+    chunk = struct.pack(">I", len(body)) + b"tEXt" + body + struct.pack(">I", zlib.crc32(b"tEXt" + body))
+    header_end = 8 + 8 + 13 + 4
+    open(path, "wb").write(data[:header_end] + chunk + data[header_end:])
+
+
+# Read the merged layout
+layout = db.Layout()
+layout.read(gds)
+top = layout.top_cell()
+print(f"picture: {gds} read, top cell {top.name}")
+
+# Take the supply grid out, so that the blocks and channels show
+removed, vias = remove_grid(layout)
+print(f"picture: {removed} shapes of the grid and the hidden layers and {vias} grid via arrays removed")
+
+# Outline the die, each partition and each SRAM
+boxes = block_boxes(layout, top)
+if blocks.pattern != "^$" and not boxes:
+    print(f"picture: no cell of {gds} matches {blocks.pattern}")
+    sys.exit(1)
+outline = layout.layer(OUTLINE_LAYER)
+for box in boxes + [top.bbox()]:
+    top.shapes(outline).insert(box)
+print(f"picture: {len(boxes)} blocks outlined")
+
+# Load the kit's colours, hide the marker and text layers and darken the routing
+view = lay.LayoutView()
+view.set_config("grid-visible", "false")
+view.show_layout(layout, False)
+view.load_layer_props(lyp)
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
-    if props.source_layer in hidden_layers:
+    if props.source_layer in hidden_layers or props.source_datatype in hidden_datatypes:
         props.visible = False
-        view.set_layer_properties(layer, props)
+    elif props.source_layer in dimmed_layers:
+        props.fill_brightness = props.frame_brightness = dimming
+    view.set_layer_properties(layer, props)
     layer.next()
 
+# Draw the outlines over everything
+props = lay.LayerPropertiesNode()
+props.source = f"{OUTLINE_LAYER.layer}/{OUTLINE_LAYER.datatype}"
+props.frame_color = props.fill_color = 0xffffff
+props.dither_pattern = 1
+props.width = 3
+view.insert_layer(view.end_layers(), props)
+
 # Draw the whole die
+view.max_hier()
 view.zoom_fit()
 view.save_image(out, int(width), int(height))
+tag_png(out, f"Generated by flow/common/gds_picture.py from {gds}")
 print(f"picture: {out} written")
