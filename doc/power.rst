@@ -204,7 +204,18 @@ root after a whole sign-off run of the level:
     make check-em LEVEL=ics_top
 
 ``EM_RUN`` points it at another sign-off output folder. The report is written
-to ``build/checks/em/LEVEL.rpt``.
+to ``build/checks/em/LEVEL.rpt``, and the lines that a run record quotes to
+``build/checks/em/LEVEL.excerpt``. ``make reports`` runs the check on both
+levels after it has made sure that their sign-off runs read the final
+databases, and writes both excerpts together to
+``build/reports/em_excerpt.txt`` (Design checks, section Release reports).
+
+For each net the report lists every layer and via layer of the kit, with the
+worst item of each kind, its current, its share of the allowed density, its
+place and the shape that sets its width (a rail, a strap, a via or the
+supply pin of a named cell). A layer that carries no supply current is
+listed as such. A current file in which no row carries current fails the
+check, as a missing one does.
 
 The check finds the width of every segment in the special wiring of the DEF,
 the vias' enclosures and the supply pins of the placed cells, SRAMs and
@@ -241,7 +252,7 @@ of these cases:
 * a placed via of the net has no row, which is how a file cut short shows.
 
 The check was run on damaged copies of the top's inputs from the run under
-Results, to see that it fails:
+Results, and of the partition's, to see that it fails:
 
 =====================================================  ==============================================
 Damaged input                                          Result
@@ -251,47 +262,47 @@ VDD currents cut after 100,000 of 152,058 rows         FAIL, 11,563 vias of VDD 
 one TopVia2 row of VDD moved 30 um east                FAIL, 1 row of VDD on no metal
 a VSS line with five fields                            FAIL, 5 fields, not 7
 VSS currents missing                                   FAIL, cannot read the file
+partition's VDD currents with every row set to 0       FAIL, none of its 81,066 rows carries current
 =====================================================  ==============================================
 
 Results
 -------
 
-Both levels were checked on a whole sign-off run, ``make signoff`` at commit
-``3cb55a8`` in a clean clone. The partition's drop is fed at the 88 and 77
-crossing points and the top's at its ten taps, as in section Static drop. The
-partition draws 21.0 mW at the workload, or 17.5 mA a rail, and the top
-122.4 mW, or 102 mA a rail. Percentages are of the allowed density at 1.25
-times the workload's current.
+The figures are from ``make reports`` on the release-3 build, the whole
+sign-off of commit ``25f5f22`` in a clean clone, judged by the check of this
+revision. The partition's drop is fed at the 77 VDD and 88 VSS points where
+the top's TopVia2 arrays land on u_path_01, and the top's at its ten taps, as
+in section Static drop. The partition draws 21.0 mW at the workload, or
+17.5 mA a rail, and the top 122.4 mW, or 102 mA a rail. Percentages are of
+the allowed density at 1.25 times the workload's current.
 
 Partition:
 
 ===========================  ==========  ==========  ============================
 Item                         VDD         VSS         Worst place
 ===========================  ==========  ==========  ============================
-IR drop                      0.126%      0.143%      against 0.4%
-Metal1 pin links             106.9%      93.7%       VDD at (183.91, 400.35)
-Metal1 rails                 73.6%       84.4%       VSS at (224.35, 124.74)
+IR drop                      0.126%      0.144%      against 0.4%
+Metal1 pin links             106.9%      93.6%       VDD at (183.91, 400.35)
+Metal1 rails                 73.6%       84.3%       VSS at (224.35, 124.74)
 Via1 to Via4 stacks          28.4%       33.4%       VSS at (559.20, 162.54)
 TopVia1                      8.1%        9.5%
-Metal4 SRAM pins             2.2%        3.1%
-Metal5 SRAM straps           2.4%        2.4%
-TopMetal1 straps             2.1%        2.2%
+Metal4 SRAM pins             2.2%        3.3%
+Metal5 SRAM straps           2.5%        2.1%
+TopMetal1 straps             2.0%        2.1%
 verdict                      FAIL                    one pin link over
 ===========================  ==========  ==========  ============================
-
-Fed at the top's TopVia2 arrays over u_path_01 instead, the same layout
-drops 0.13% on VDD and 0.14% on VSS, and its electromigration figures move
-by no more than 0.2 points.
 
 The one item over is a link inside the VDD pin of ``rebuffer1463``
 (sg13g2_buf_2), across the 0.26 um finger of the pin. The cell itself draws
 less than 1 nW. The 41 uA on the link is rail current, because the solver
 joins every node of a cell's pin through the cell's terminal, so part of the
-rail's current runs through the pin in its network. Summed over every Metal1
-row that crosses a point of a rail, no rail carries more than its largest
-rail row (48.2 uA on VDD and 55.1 uA on VSS), so the rails themselves stay
-within 84.4%. The link is still judged by the width that carries it in the
-solver's network, as every other row is.
+rail's current runs through the pin in its network. In the run at commit
+``3cb55a8``, fed over the crossings, the sum over every Metal1 row that
+crosses a point of a rail showed no rail carrying more than its largest rail
+row (48.2 uA on VDD and 55.1 uA on VSS), so the rails themselves stayed
+within 84.4%. That sum was not repeated on the release-3 run, whose largest
+rail rows carry 48.0 uA and 55.0 uA. The link is still judged by the width
+that carries it in the solver's network, as every other row is.
 
 Top:
 
@@ -325,13 +336,51 @@ partitions. The worst TopMetal1 row is a link inside the pin of ``u_path_10``
 just below the bus, at 5.7 mA on the 4 um strap, and the worst TopVia2 is the
 16-cut array that joins that strap to the bus, at 7.2 mA.
 
+Static drop of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make report-ir`` takes each rail's worst drop at the workload from the
+voltages of every cell's supply pin in each level's sign-off run, adds the
+two levels and scales the sum to 1.25 times the workload. The partition's run
+holds each of its feed points at the supply, so its drop is counted from the
+top's voltage at the TopVia2 arrays over the copy. The report adds the top's
+worst drop anywhere on the die, which is at least its drop at any of those
+arrays, so the sum bounds the drop of every cell in a partition. The top's
+own cells see only the top's share. The figures below are from the same
+release-3 runs:
+
+=====================  ==========  ==================  ==================
+Level                  Power       VDD                 VSS
+=====================  ==========  ==================  ==================
+partition              21.03 mW    1.515 mV, 0.126%    1.724 mV, 0.144%
+top                    122.40 mW   8.452 mV, 0.704%    9.163 mV, 0.764%
+sum                                9.967 mV, 0.831%    10.887 mV, 0.907%
+sum at 1.25 times                  12.459 mV, 1.038%   13.609 mV, 1.134%
+limit                              24.0 mV, 2%         24.0 mV, 2%
+=====================  ==========  ==================  ==================
+
+Both rails pass, VSS with 0.87% of the supply to spare. The partition's
+worst drops lie at its west edge in the correlator on VDD (13.49, 196.07) and
+at its east edge in the filter on VSS (722.82, 162.84). The top's worst lie on
+both rails at the clock trunk buffer ``clock_trunk8654`` (sg13g2_buf_16) in
+the south margin under u_path_01 (513.36, 8.07), the row farthest from the
+north taps.
+
+.. image:: images/ics_top_ir_drop.png
+   :alt: Static drop of the top at the workload, VDD and VSS
+
+The map is the top's worst drop in each 10 um square from the release-3 run,
+drawn by ``make report-ir IR_MAP_PNG=doc/images/ics_top_ir_drop.png``. The
+partitions and SRAMs are outlined and left empty, since the top's run sees
+each only at its supply pins.
+
 Open items
 ----------
 
 * n and Ea of Black's equation are assumed (n = 2, Ea = 0.9 eV). The foundry's
   figures are needed, and the derating stays open until they are in.
 * The partition fails on one Metal1 link inside a cell pin at 106.9%, and the
-  next links reach 94.5%. The VDD and VSS rails reach 73.6% and 84.4%. The
+  next links reach 94.7%. The VDD and VSS rails reach 73.6% and 84.3%. The
   worst rail and link places lie in the correlator, where clock buffers and
   the multipliers' registers share rails. With its straps at 33.6 um a rail
   the partition passed at 77.0%, but the top then failed detailed routing
