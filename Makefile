@@ -160,8 +160,9 @@ readme-picture: $(TOP_DIR)/final.gds $(PATH_DIR)/final.gds
 	$(GDS_PICTURE) -rd gds=$(PATH_DIR)/final.gds -rd width=400 -rd height=400 -rd out=doc/images/ics_path_final.png
 	@test -s doc/images/ics_top_final.png && test -s doc/images/ics_path_final.png
 
-# Hand-off views of the top for chip integration, rebuilt from the routed databases
+# Hand-off views for chip integration, rebuilt from the routed databases
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_REPORTS := $(BUILD)/checks/handoff
 TOP_VIEWS_SDC := constraints/ics_top.views.sdc
 TOP_VIEW_DIR := $(TOP_DIR)/views
 TOP_VIEW_LIBS := $(foreach corner,$(view_corners),$(TOP_VIEW_DIR)/ics_top_$(corner).lib)
@@ -169,7 +170,9 @@ top_view_libs = $(PLATFORM_DIR)/lib/$(view_cells_$(1)).lib \
 	$(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(view_srams_$(1)).lib) $(VIEW_DIR)/ics_path_$(1).lib
 top_view_env = DESIGN=ics_top DESIGN_DIR=flow/ics_top OUT=$(TOP_DIR) STAGE=final RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES)
 
-$(TOP_DIR)/final.slow.spef $(TOP_DIR)/final.fast.spef: $(TOP_DIR)/final.odb
+# The final stage extracts each level once and writes it at every corner
+$(TOP_DIR)/final.spef $(TOP_DIR)/final.slow.spef $(TOP_DIR)/final.fast.spef: $(TOP_DIR)/final.odb
+$(PATH_DIR)/final.spef $(PATH_DIR)/final.slow.spef $(PATH_DIR)/final.fast.spef: $(PATH_DIR)/final.odb
 
 $(TOP_VIEW_DIR)/views.stamp: $(TOP_DIR)/final.odb $(view_files) FORCE
 	$(call content_stamp,$(TOP_DIR)/final.odb $(TOP_VIEWS_SDC) flow/ics_top/settings.tcl flow/common/abstract.tcl \
@@ -202,13 +205,58 @@ $(eval $(call handoff_copy,ics_top.v,$(TOP_DIR)/final.v))
 $(foreach corner,slow fast,$(eval $(call handoff_copy,ics_top_$(corner).spef,$(TOP_DIR)/final.$(corner).spef)))
 $(eval $(call handoff_copy,ics_path.lef,$(VIEW_LEF)))
 $(foreach corner,$(view_corners),$(eval $(call handoff_copy,ics_path_$(corner).lib,$(VIEW_DIR)/ics_path_$(corner).lib)))
-$(eval $(call handoff_copy,ics_path.v,$(VIEW_DIR)/ics_path.v))
-$(eval $(call handoff_copy,ics_path.spef,$(VIEW_DIR)/ics_path.spef))
-$(foreach sdc,$(TOP_SDC) $(TOP_VIEWS_SDC) $(TOP_SHIFT_SDC) $(PATH_SDC) $(PATH_VIEWS_SDC) $(PATH_SHIFT_SDC),\
-	$(eval $(call handoff_copy,$(notdir $(sdc)),$(sdc))))
+$(eval $(call handoff_copy,ics_path.v,$(PATH_DIR)/final.v))
+$(foreach corner,slow fast,$(eval $(call handoff_copy,ics_path_$(corner).spef,$(PATH_DIR)/final.$(corner).spef)))
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@for file in $^; do test -s $$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; done
-	@echo "handoff: $(words $^) views in $(HANDOFF_DIR)"
-	@ls -l $^ | awk '{printf "%12d  %s\n", $$5, $$NF}'
+# Each level's folder and its Liberty at a corner, the partition's own views included at the top
+handoff_dir_ics_top = $(TOP_DIR)
+handoff_dir_ics_path = $(PATH_DIR)
+handoff_libs_ics_top = $(call top_view_libs,$1)
+handoff_libs_ics_path = $(call view_libs,$1)
+
+# Write each SDC with the clock references that the project's helper finds in the routed database, so that it
+# reads without the helper
+HANDOFF_SDC_SCRIPTS = flow/handoff/sdc.tcl flow/handoff/sdc_reader.tcl
+
+define handoff_sdc
+$(HANDOFF_DIR)/$1.$2.sdc: $(wildcard constraints/$1.*.sdc) $(HANDOFF_SDC_SCRIPTS) \
+		$(foreach stem,final final.slow final.fast,$(handoff_dir_$1)/$(stem).spef) $(handoff_dir_$1)/final.odb \
+		$(foreach corner,$(view_corners),$(call handoff_libs_$1,$(corner)))
+	@mkdir -p $$(@D) $(HANDOFF_REPORTS)
+	DESIGN=$1 SDC=constraints/$1.$2.sdc ODB=$(handoff_dir_$1)/final.odb SPEF_STEM=$(handoff_dir_$1)/final \
+		LIBS_SLOW="$(call handoff_libs_$1,slow)" LIBS_TYP="$(call handoff_libs_$1,typ)" \
+		LIBS_FAST="$(call handoff_libs_$1,fast)" OUT_SDC=$$@ BUDGETS=$(HANDOFF_REPORTS)/$1.$2.budgets \
+		$(PNR_RUN) -log $(HANDOFF_REPORTS)/$1.$2.sdc.log flow/handoff/sdc.tcl
+
+HANDOFF_FILES += $(HANDOFF_DIR)/$1.$2.sdc
+endef
+$(foreach level,ics_top ics_path,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Time each level from the hand-off files alone, once with the project's SDC and once with the stand-alone one,
+# at the slow and the fast corner, and fail on a difference over 5 ps
+STA ?= sta
+STA_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit
+handoff_sta_libs_ics_top = $(PLATFORM_DIR)/lib/$(view_cells_$1).lib \
+	$(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(view_srams_$1).lib) $(HANDOFF_DIR)/ics_path_$1.lib
+handoff_sta_libs_ics_path = $(call view_libs,$1)
+HANDOFF_SLACK_REPORTS = $(HANDOFF_REPORTS)/ics_top.slack.rpt $(HANDOFF_REPORTS)/ics_path.slack.rpt
+
+define handoff_slack
+$(HANDOFF_REPORTS)/$1.slack.rpt: $(HANDOFF_DIR)/$1.v $(HANDOFF_DIR)/$1_slow.spef $(HANDOFF_DIR)/$1_fast.spef \
+		$(HANDOFF_DIR)/$1.func.sdc $(HANDOFF_DIR)/$1.shift.sdc $(wildcard constraints/$1.*.sdc) \
+		$(call handoff_sta_libs_$1,slow) $(call handoff_sta_libs_$1,fast) flow/handoff/slack.tcl flow/handoff/compare_sdc.py
+	python3 flow/handoff/compare_sdc.py --design $1 --netlist $(HANDOFF_DIR)/$1.v \
+		--spef slow=$(HANDOFF_DIR)/$1_slow.spef --spef fast=$(HANDOFF_DIR)/$1_fast.spef \
+		--libs slow="$(call handoff_sta_libs_$1,slow)" --libs fast="$(call handoff_sta_libs_$1,fast)" \
+		--mode func=constraints/$1.func.sdc:$(HANDOFF_DIR)/$1.func.sdc \
+		--mode shift=constraints/$1.shift.sdc:$(HANDOFF_DIR)/$1.shift.sdc \
+		--sta "$(STA_RUN)" --script flow/handoff/slack.tcl --logs $(HANDOFF_REPORTS)/slack --report $$@
+endef
+$(foreach level,ics_top ics_path,$(eval $(call handoff_slack,$(level))))
+
+.PHONY: handoff handoff-check
+handoff-check: $(HANDOFF_SLACK_REPORTS)
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_SLACK_REPORTS)
+	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR)"
+	@ls -l $(HANDOFF_FILES) | awk '{printf "%12d  %s\n", $$5, $$NF}'
