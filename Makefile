@@ -257,6 +257,13 @@ $(foreach level,ics_top ics_path,$(eval $(call handoff_slack,$(level))))
 .PHONY: handoff handoff-check
 handoff-check: $(HANDOFF_SLACK_REPORTS)
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_SLACK_REPORTS)
+# List every view with its checksum, and remove files that an older hand-off left behind
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_SLACK_REPORTS) flow/handoff/manifest.py FORCE
+	@for file in $(HANDOFF_DIR)/*; do \
+		case " $(HANDOFF_FILES) $@ " in *" $$file "*) ;; *) echo "handoff: removing stale $$file"; rm -f "$$file";; esac; \
+	done
+	python3 flow/handoff/manifest.py --out $@ $(foreach report,$(HANDOFF_SLACK_REPORTS),--check $(report)) $(HANDOFF_FILES)
+
+handoff: $(HANDOFF_DIR)/MANIFEST
 	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR)"
 	@ls -l $(HANDOFF_FILES) | awk '{printf "%12d  %s\n", $$5, $$NF}'
