@@ -267,3 +267,26 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_SLACK_REPORTS) flow/handoff/
 handoff: $(HANDOFF_DIR)/MANIFEST
 	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR)"
 	@ls -l $(HANDOFF_FILES) | awk '{printf "%12d  %s\n", $$5, $$NF}'
+
+# Count the endpoints under each exception and case setting of every level and mode, from the final databases,
+# and fail on an excepted endpoint that is no crossing, reset or test port
+handoff_reset_ports_ics_top = rst_n presetn
+handoff_reset_ports_ics_path = rst_n
+# The partition's rst_n reaches only asynchronous register pins inside it, as its own count shows
+handoff_reset_pins_ics_top = u_path_*/rst_n
+handoff_reset_pins_ics_path =
+HANDOFF_TEST_PORTS = scan_out*
+EXCEPTION_REPORTS = $(foreach level,ics_top ics_path,$(foreach mode,func shift,$(HANDOFF_REPORTS)/$(level).$(mode).exceptions))
+
+define handoff_exceptions
+$(HANDOFF_REPORTS)/$1.$2.exceptions: $(wildcard constraints/$1.*.sdc) $(handoff_dir_$1)/final.odb \
+		flow/handoff/exceptions.tcl flow/handoff/sdc_reader.tcl $(call handoff_libs_$1,slow)
+	@mkdir -p $$(@D)
+	DESIGN=$1 MODE=$2 SDC=constraints/$1.$2.sdc ODB=$(handoff_dir_$1)/final.odb LIBS="$(call handoff_libs_$1,slow)" \
+		RESET_PORTS="$(handoff_reset_ports_$1)" RESET_PINS="$(handoff_reset_pins_$1)" TEST_PORTS="$(HANDOFF_TEST_PORTS)" \
+		REPORT=$$@ $(PNR_RUN) -log $(HANDOFF_REPORTS)/$1.$2.exceptions.log flow/handoff/exceptions.tcl
+endef
+$(foreach level,ics_top ics_path,$(foreach mode,func shift,$(eval $(call handoff_exceptions,$(level),$(mode)))))
+
+.PHONY: exceptions
+exceptions: $(EXCEPTION_REPORTS)
