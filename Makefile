@@ -290,3 +290,23 @@ $(foreach level,ics_top ics_path,$(foreach mode,func shift,$(eval $(call handoff
 
 .PHONY: exceptions
 exceptions: $(EXCEPTION_REPORTS)
+
+# Write the generated tables of the constraints and integration documents from the build. Name the run and commit
+# that built the layout, which the tables then cite.
+RUN ?= local
+RUN_COMMIT ?= $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain), with uncommitted changes)
+DOC_TABLE_INPUTS = $(EXCEPTION_REPORTS) $(HANDOFF_DIR)/ics_top.lef $(HANDOFF_SLACK_REPORTS) \
+	$(HANDOFF_REPORTS)/ics_top.func.budgets $(HANDOFF_REPORTS)/ics_top.shift.budgets
+
+.PHONY: doc-tables
+doc-tables: $(DOC_TABLE_INPUTS)
+	python3 flow/handoff/doc_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
+		--doc doc/constraints.rst --doc doc/integration.rst \
+		--lef $(HANDOFF_DIR)/ics_top.lef --config signoff/ics_top.toml --limits signoff/ics_top.limits.toml \
+		--signoff $(BUILD)/signoff/ics_top/report.json --signoff-path $(BUILD)/signoff/ics_path/report.json \
+		--ir $(BUILD)/signoff/ics_top/ir --clock $(BUILD)/checks/final/clock_tree.rpt \
+		--em ics_top=$(BUILD)/checks/em/ics_top.rpt --em ics_path=$(BUILD)/checks/em/ics_path.rpt \
+		--budgets func=$(HANDOFF_REPORTS)/ics_top.func.budgets --budgets shift=$(HANDOFF_REPORTS)/ics_top.shift.budgets \
+		$(foreach report,$(EXCEPTION_REPORTS),--exceptions $(basename $(notdir $(report)))=$(report)) \
+		--chains $(TOP_DIR)/scan_chains.txt $(PATH_DIR)/scan_chains.txt --netlist $(TOP_DIR)/final.v \
+		$(foreach report,$(HANDOFF_SLACK_REPORTS),--slack $(report))
