@@ -66,7 +66,7 @@ handed off, while the sign-off extracts the layout afresh, so the check
 compares the two SDC files under the same parasitics and says nothing about
 the sign-off's figures.
 
-The same hand-off files were also timed flat once by hand, outside ``make``,
+The same hand-off files were also timed flat once, outside ``make``,
 in the functional mode: ``ics_path.v`` and ``ics_top.v`` linked as
 ics_top, the top's SPEF, the partition's read with ``-path`` for each of the
 four copies, and ``ics_top.func.sdc``. At the slow corner the worst slacks
