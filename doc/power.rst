@@ -22,7 +22,7 @@ Path partition (``flow/ics_path/pdn.tcl``):
 Member                Layer      Width     Placement and joins
 ====================  =========  ========  ===========================================
 rails                 Metal1     0.44 um   every row, following the cell rails
-straps, supply pins   TopMetal1  4.0 um    67.2 um pitch a rail, offset 16.8 um, 11 a
+straps, supply pins   TopMetal1  4.0 um    33.6 um pitch a rail, offset 7.2 um, 22 a
                                            rail, the whole height of the partition
 rail stacks           Via1 to    2 cuts    at every rail and strap crossing
                       TopVia1    a level
@@ -91,8 +91,8 @@ or the top's floorplan changes:
     python3 flow/ics_path/power_sources.py build/ics_top/final.def \
         build/ics_path/final.def ics_path signoff/ics_path.power.toml
 
-On the current layouts this gives 77 points on VDD, at 51.66 um plus
-multiples of 100.8 um, and 88 on VSS, at 102.06 um plus multiples of
+On the current layouts this gives 154 points on VDD, at 51.66 um plus
+multiples of 100.8 um, and 176 on VSS, at 102.06 um plus multiples of
 100.8 um and at 3.13 um, where the lowest VSS crossing overlaps the
 partition's edge. The north copies are fed at 15.54 um (VDD) and 65.94 um
 (VSS) plus multiples of 100.8 um, and from the bus.
@@ -268,28 +268,20 @@ partition's VDD currents with every row set to 0       FAIL, none of its 81,066 
 Results
 -------
 
-The figures are from ``make reports`` on the release-3 build, the whole
-sign-off of commit ``25f5f22`` in a clean clone, judged by the check of this
-revision. The partition's drop is fed at the 77 VDD and 88 VSS points where
-the top's TopVia2 arrays land on u_path_01, and the top's at its ten taps, as
-in section Static drop. The partition draws 21.0 mW at the workload, or
-17.5 mA a rail, and the top 122.4 mW, or 102 mA a rail. Percentages are of
-the allowed density at 1.25 times the workload's current.
+The partition was checked at its strap pitch of 33.6 um a rail in run em-2
+(the run record Partition strap pitch and the top's TopMetal1 route), with
+sign-off's power and ir groups on the routed partition and the check on their
+currents. Its drop is fed at the 154 and 176 crossing points of the top
+routed around it, as in section Static drop. The top was checked on the whole
+sign-off run ``make signoff`` at commit ``3cb55a8`` in a clean clone, with the
+partition at 67.2 um, and fed at its ten taps. The partition draws 21.1 mW at
+the workload, or 17.6 mA a rail, and the top 122.4 mW, or 102 mA a rail.
+Percentages are of the allowed density at 1.25 times the workload's current.
 
 Partition:
 
 ===========================  ==========  ==========  ============================
 Item                         VDD         VSS         Worst place
-===========================  ==========  ==========  ============================
-IR drop                      0.126%      0.144%      against 0.4%
-Metal1 pin links             106.9%      93.6%       VDD at (183.91, 400.35)
-Metal1 rails                 73.6%       84.3%       VSS at (224.35, 124.74)
-Via1 to Via4 stacks          28.4%       33.4%       VSS at (559.20, 162.54)
-TopVia1                      8.1%        9.5%
-Metal4 SRAM pins             2.2%        3.3%
-Metal5 SRAM straps           2.5%        2.1%
-TopMetal1 straps             2.0%        2.1%
-verdict                      FAIL                    one pin link over
 ===========================  ==========  ==========  ============================
 
 The one item over is a link inside the VDD pin of ``rebuffer1463``
@@ -303,6 +295,26 @@ row (48.2 uA on VDD and 55.1 uA on VSS), so the rails themselves stayed
 within 84.4%. That sum was not repeated on the release-3 run, whose largest
 rail rows carry 48.0 uA and 55.0 uA. The link is still judged by the width
 that carries it in the solver's network, as every other row is.
+=======
+IR drop                      0.076%      0.073%      against 0.4%
+Metal1 pin links             75.4%       77.0%       VSS at (529.62, 442.26)
+Metal1 rails                 72.3%       58.9%       VDD at (284.83, 438.48)
+Via1 to Via4 stacks          16.9%       17.3%       VSS at (616.80, 162.54)
+TopVia1                      4.8%        4.9%
+Metal4 SRAM pins             1.5%        2.6%
+Metal5 SRAM straps           1.7%        1.8%
+TopMetal1 straps             1.1%        1.0%
+verdict                      PASS                    worst 77.0%
+===========================  ==========  ==========  ============================
+
+The worst item is a link inside the VSS pin of ``_17212_`` (sg13g2_a22oi_1),
+across the 0.26 um finger of the pin, at 29.7 uA. As in the top's rows below,
+this is rail current that the solver runs through the pin, because it joins
+every node of a cell's pin through the cell's terminal. The worst rail
+segment carries 47.1 uA on VDD. At 67.2 um a rail the same check gave 106.9%
+on a pin link and 84.4% on a rail (``make signoff`` at ``3cb55a8``), because
+a rail then collected up to 33.6 um of cells on each side of a stack instead
+of 16.8 um.
 
 Top:
 
@@ -379,12 +391,9 @@ Open items
 
 * n and Ea of Black's equation are assumed (n = 2, Ea = 0.9 eV). The foundry's
   figures are needed, and the derating stays open until they are in.
-* The partition fails on one Metal1 link inside a cell pin at 106.9%, and the
-  next links reach 94.7%. The VDD and VSS rails reach 73.6% and 84.3%. The
-  worst rail and link places lie in the correlator, where clock buffers and
-  the multipliers' registers share rails. With its straps at 33.6 um a rail
-  the partition passed at 77.0%, but the top then failed detailed routing
-  (``runs/em-1.rst``), so that pitch is not in the flow.
+* The partition passes at 77.0% with its straps at 33.6 um a rail, on the
+  run of its power and ir groups alone (run em-2). A whole sign-off of both
+  levels at this pitch has not been run yet.
 * The top fails on 18 Metal1 pin links, up to 144.5%, and on one VSS rail
   segment at 106.5% in the middle column. A denser grid lowered most rows but
   not the worst, which lie at single clock buffers (sg13g2_buf_16 and

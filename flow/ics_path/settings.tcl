@@ -28,8 +28,8 @@ set clock_port clk
 # Power grid
 set rail_width 0.44
 set strap_width 4.0
-set strap_pitch 67.2
-set strap_offset 16.8
+set strap_pitch 33.6
+set strap_offset 7.2
 set strap_via_columns 2
 set macro_strap_width 2.0
 set macro_strap_pitch 10.0
