@@ -22,3 +22,15 @@ release-2,ics_path,9f37f7b,signoff,1.163,0,0.094,0,0,262453,14402,clean clone; m
 release-2,ics_top,9f37f7b,signoff,0.588,0,0.094,0,0,405364,24413,clean clone; make signoff; OPEN (29 passed; mutants and levels open); all own checks pass but electromigration
 release-3,ics_path,25f5f22,signoff,1.163,0,0.094,0,0,262453,14402,clean clone; make signoff and make handoff; OPEN (28 passed; mutants open)
 release-3,ics_top,25f5f22,signoff,0.588,0,0.094,0,0,405364,24413,clean clone; make signoff and make handoff; OPEN (29 passed; mutants and levels open)
+em-2-d,ics_top,d5e0637+trial,route,,,,0,497,,,33.6 um partition with the committed flow; trial D of em-1 repeated; global route left its tracks (20.1% of the wire off them); 297 TopMetal1 shorts over the middle-column SRAMs
+em-2-e1,ics_top,d5e0637+trial,route,,,,0,0,,,33.6 um abstract with the 67.2 um partition's timing views; top netlist as at 67.2 um; routes clean
+em-2-e2,ics_top,d5e0637+trial,route,,,,0,497,,,67.2 um abstract with the 33.6 um partition's timing views; same netlist and markers as em-2-d; the abstract is not the cause
+em-2-k,ics_top,d5e0637+trial,route,,,,0,0,,,scratch; em-2-d placement with the global route kept on its tracks; detailed route ends with no violation and 0.1% of the wire off the tracks
+em-2-a,ics_top,d5e0637+trial,grt,,,,6,,,,scratch; em-2-k with TopMetal1 capacity cut by 5 to 30% (4 at 40%); overflow at the SRAMs' pin edges; stopped at global route
+em-2-t,ics_top,d5e0637+trial,route,,,,0,227,,,scratch; seven TopMetal1 tracks in each 33.6 um strap period in step with the straps; 146 TopMetal1 shorts; not taken
+em-2-f1,ics_top,6908be1+trial,signoff,-0.461,-0.461,0.072,0,0,,24353,global route on the tracks through the whole flow with the 33.6 um partition; routing PASS; slack FAIL on one path lengthened 1.1 ns by detailed routing; the ECO setup repair changed nothing
+em-2-r,ics_top,6908be1+trial,route,-0.730,,,0,0,,,scratch; em-2-f1 with the late paths' nets routed first in detailed routing; 10 ends late (em-2-f1 -0.628 ns there); not taken
+em-2-q,ics_top,6908be1+trial,eco,0.216,0,,0,0,,,scratch; em-2-f1 with the router's own routed repair in place of the ECO; closes but needs a command outside OpenROAD; not taken
+em-2-l,ics_top,6908be1+trial,eco,0.467,0,,0,0,,24653,scratch; em-2-f1 with the ECO locking only the unchanged cells and only around legalization; 172 cells resized
+em-2,ics_path,ae32481,ir,0.964,0,0.096,0,0,,14345,signoff power ir routing slack; straps at 33.6 um a rail; IR 0.076% VDD 0.073% VSS fed at 154 and 176 points; EM 77.0% PASS
+em-2,ics_top,ae32481,signoff,0.734,0,0.097,0,0,,24511,signoff routing and slack only; global route on the tracks and the new ECO lock; 0 router markers; 0.1% of the wire off the tracks
