@@ -28,6 +28,9 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $other_clocks] -sin
 set_propagated_clock [all_clocks]
 puts "cts: trees built on [llength $tap_nets] taps, [llength $gated_nets] gated nets and $other_clocks"
 
+# Keep the largest tree buffers off each other's rails
+source $design_dir/clock_spread.tcl
+
 # Bring every group of sinks to the partitions' latency
 source $design_dir/clock_balance.tcl
 

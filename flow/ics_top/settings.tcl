@@ -99,6 +99,7 @@ set cts_cluster_size 8
 # sg13g2_buf_4 at most took the insertion delay to 4.9 ns, over its limit.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_buffer sg13g2_buf_8
+set spread_cells {sg13g2_buf_8}
 
 # Clock trunk and H-tree
 set clock_buffer sg13g2_buf_16

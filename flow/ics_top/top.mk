@@ -104,7 +104,7 @@ $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.stamp
 	$$(top_route_env) $$(PNR_RUN) -log $(TOP_DIR)/logs/$1.log $2
 endef
 
-top_clock_scripts = flow/ics_top/clock_trunk.tcl flow/ics_top/clock_balance.tcl flow/ics_top/partition_antennas.tcl
+top_clock_scripts = flow/ics_top/clock_trunk.tcl flow/ics_top/clock_spread.tcl flow/ics_top/clock_balance.tcl flow/ics_top/partition_antennas.tcl
 $(eval $(call top_stage,4_1_cts,flow/ics_top/cts.tcl,3_place,$(top_clock_scripts)))
 $(eval $(call top_stage,4_2_repair,flow/common/repair.tcl,4_1_cts))
 $(eval $(call top_stage,5_1_grt,flow/common/global_route.tcl,4_2_repair))
