@@ -34,3 +34,12 @@ em-2-q,ics_top,6908be1+trial,eco,0.216,0,,0,0,,,scratch; em-2-f1 with the router
 em-2-l,ics_top,6908be1+trial,eco,0.467,0,,0,0,,24653,scratch; em-2-f1 with the ECO locking only the unchanged cells and only around legalization; 172 cells resized
 em-2,ics_path,ae32481,ir,0.964,0,0.096,0,0,,14345,signoff power ir routing slack; straps at 33.6 um a rail; IR 0.076% VDD 0.073% VSS fed at 154 and 176 points; EM 77.0% PASS
 em-2,ics_top,ae32481,signoff,0.734,0,0.097,0,0,,24511,signoff routing and slack only; global route on the tracks and the new ECO lock; 0 router markers; 0.1% of the wire off the tracks
+em-3-1,ics_top,d5e0637+trial,ir,0.209,0,0.102,0,0,,25904,trees and tap roots of buf_8 at most; margin strap pairs; column-end straps; EM 10 items worst 153.6% FAIL
+em-3-2,ics_top,d5e0637+trial,ir,0.359,0,0.103,0,0,,,middle-column straps at 33.6 um; EM 4 items worst 135.4% FAIL (flip-flops in unfed south rows)
+em-3-3,ics_top,d5e0637+trial,ir,0.456,0,0.105,0,0,,,soft blockages over the rows beside the partitions; EM 8 items worst 138.9% FAIL (abutting latency pads)
+em-3-4,ics_top,d5e0637+trial,ir,-0.390,-4.636,0.102,0,0,,24856,latency pads two rows apart; EM 2 items worst 104.6% FAIL; ECO resized nothing
+em-3-5,ics_top,d5e0637+trial,ir,0.506,0,0.101,0,0,,,ECO locks only unchanged cells; second ECO round; EM 3 items worst 112.8% FAIL
+em-3-6,ics_top,d5e0637+trial,final,0.508,0,0.109,0,0,,,trees of buf_4 at most; insertion 4.927 ns over 4.6; not judged
+em-3-7,ics_top,1ea0c5e,ir,0.503,0,0.100,0,0,,,global route on the tracks; EM 5 items worst 120.0% FAIL (neighbouring tree buf_8)
+em-3-8,ics_top,1ea0c5e+trial,route,,,,0,0,,,tree buf_8 kept off shared rails; detailed route left 1 antenna violation; stopped
+em-3-9,ics_top,6ea431d+trial,ir,0.502,0,0.102,0,0,,,trial 8 with the 33.6 um partition; EM PASS worst 96.8%; partition EM PASS 77.0%
