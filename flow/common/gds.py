@@ -31,7 +31,8 @@ print(f"gds: {design_def} read with {len(gds_files)} cell libraries")
 # Stop on a placed cell without layout, other than the placeholders that the SRAMs carry
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"gds: {len(top)} top cells in {design_def}, expected one")
+    print(f"gds: {len(top)} top cells in {design_def}, expected one", file=sys.stderr, flush=True)
+    sys.exit(1)
 top = top[0]
 missing = set()
 for instance in top.each_inst():
@@ -42,7 +43,8 @@ for cell in layout.each_cell():
     if cell.is_empty() and cell.cell_index() != top.cell_index() and not empty_allowed.search(cell.name):
         missing.add(cell.name)
 if missing:
-    sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
+    print(f"gds: no layout for {', '.join(sorted(missing))}", file=sys.stderr, flush=True)
+    sys.exit(1)
 
 # Write without timestamps, so that the same layout gives the same file
 save_options = db.SaveLayoutOptions()

@@ -45,5 +45,8 @@ missing = sorted(cell.name for cell in layout.each_cell()
 if missing:
     fail(f"no layout for {', '.join(missing)}")
 
-layout.write(output)
+# Write without timestamps, so that the same layouts merge into the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"merge: {output} written, {partition_cell} from {partition_file}, {layout.cells()} cells")
