@@ -93,6 +93,40 @@ whole block, and no strobe error occurred in it. The first block after
 adaptation is switched on is therefore solved, but the partial block before
 it is not.
 
+Coefficient broadcast
+---------------------
+
+The loader copies the coefficient memory into the shadow sets of the four
+partitions once a block, and then raises the swap. Its timing is counted in
+clk edges from E0, the edge that samples the rx strobe of sample 0 of the
+block.
+
+==============  ==============================================================
+Edge            Event
+==============  ==============================================================
+E0+33           The loader starts, in a block in which no branch is solved.
+E0+34 to E0+56  The loader reads the memory, one word every other cycle.
+E0+37 to E0+60  The shadow sets are written, u_path_00 first, then u_path_10,
+                u_path_01 and u_path_11, each from tap 0.
+E0+61           The swap is raised.
+==============  ==============================================================
+
+In a block in which a branch is solved, the loader starts in the cycle after
+the solver finishes and takes the same 28 cycles. The solver's own time
+depends on the data and is not given here. Each partition copies its shadow
+set into its active set four edges after the edge that samples the rx strobe
+at position 254, so the estimate of sample 0 of the next block is the first
+to use the new set.
+
+A coefficient write over APB in a block without a solve is in that block's
+broadcast when its sample edge (section APB, Access timing) is at or before
+E0+32, and is not when it is at or after E0+56. Between the two it depends on
+the word that it writes.
+
+A block whose broadcast is cut before the swap is raised gets no swap, and
+the partitions keep their active sets until the next broadcast that ends.
+A restart, a solver overrun and a BIST start can cut a broadcast.
+
 Strobe errors
 -------------
 
@@ -121,7 +155,10 @@ rst_n alone    Clears the datapath, the solver, the block counter, the coefficie
                rst_n is low and during the initialization sweep after it, out* are zero,
                out_strobe is 0, both input strobes are ignored and every APB access ends
                with PSLVERR. The sweep ends at most 270 clk cycles after rst_n rises; the
-               first strobes accepted after it start block 0.
+               first strobes accepted after it start block 0. The bus side answers at the
+               first rising pclk edge at which rst_n is low: an access still waiting then
+               ends at that edge with PSLVERR, and an access whose setup phase is sampled
+               while rst_n is low ends with PSLVERR without wait states.
 presetn alone  Resets the APB slave. No setting, coefficient or status bit changes, and
                the canceller runs on without a break in out*. While presetn is low
                apb_pready and apb_pslverr are 0 and no access is taken. A write cut by
@@ -153,6 +190,25 @@ An access ends with PSLVERR, and changes nothing, when it addresses no
 register, writes a read-only register, writes a DELAY register with a value
 outside 4 to 512, happens while rst_n or the initialization sweep is active,
 or is refused during BIST as stated below.
+
+Access timing
+~~~~~~~~~~~~~
+
+The sample side acts on an access to STATUS, BLOCKS, BIST or the coefficient
+memory at one clk edge, its sample edge. Let P be the rising pclk edge that
+samples the first cycle of the access phase. For an access that starts while
+no other access or settings write is in progress, the sample edge is the third
+rising clk edge after P. Then:
+
+- the access ends with PSLVERR when the initialization sweep runs in the clk
+  cycle that ends at the sample edge,
+- a read returns the register as it stands in the cycle that begins at the
+  sample edge, and
+- a BIST start raises BIST.BUSY two edges after the sample edge.
+
+The count holds where no clk edge falls within 0.3 ns of P. In silicon a
+synchronizer can take one cycle more, so software must not rely on it. The
+testbench uses it to place reads to the cycle.
 
 Register map
 ------------
@@ -205,6 +261,12 @@ BIST start                               Refused with PSLVERR while the cancelle
                                          write that enables it is waiting for its block, while BIST runs,
                                          and during the initialization sweep.
 Coefficient access during BIST           Ends with PSLVERR.
+BIST start and the broadcast             A swap raised at or before the edge at which BUSY rises stays, and
+                                         the partitions take its set at the end of the block. A broadcast
+                                         still running at that edge is cut, and the partitions keep their
+                                         active sets to the first broadcast after BIST.
+BIST start and a solve                   The solver stops, and BIST clears the memory. Whether the block's
+                                         broadcast had ended is free.
 Solver overrun                           STATUS.OVERRUN is set, no swap follows the block, and the
                                          partitions keep their coefficients for one more block.
 Strobe error and block boundary          The restart wins: the block is discarded and its swap skipped.
@@ -214,15 +276,44 @@ rst_n during BIST                        BIST stops, BUSY and DONE clear, and th
 Memory BIST
 -----------
 
-Writing BIST.START with the canceller disabled runs a March C- test on all
-nine SRAMs at once through their BIST ports, on clk. BUSY is 1 while it runs
-(about 2,600 clk cycles for the largest macro), then DONE rises, FAIL reports
-whether any macro failed, and the failing-macro bits say which. An
-initialization sweep follows, after which the coefficients are zero. out*
-keep following the receive stream during BIST. Both input strobes are
-ignored during the sweep, and the first rx strobe after it starts block 0
-with a restart. DONE
-stays until the next start or rst_n.
+Writing 1 to BIST.START with the canceller disabled runs a March C- test on
+all nine SRAMs at once through their BIST ports, on clk. A write of 0 starts
+nothing. A run always takes the same number of cycles, whether a macro fails
+or not. The table counts them in clk edges from B, the edge at which BUSY
+rises, which is two edges after the sample edge of the write (section APB,
+Access timing).
+
+===============  ====================================================================
+Edge             Event
+===============  ====================================================================
+B                BUSY (BIST bit 0, STATUS bit 4) rises. DONE, FAIL and the
+                 failing-macro bits clear. The solver, the loader and the coefficient
+                 memory stop.
+B+2,587          BUSY falls and DONE rises. FAIL says whether any macro failed, and
+                 the failing-macro bits say which.
+B+2,588          The initialization sweep starts. It runs for 256 cycles, to the cycle
+                 that begins at B+2,843, and leaves the coefficient memory at zero.
+===============  ====================================================================
+
+A read therefore sees BUSY when its sample edge lies from B to B+2,586, and
+DONE from B+2,587 on. An access to STATUS, BLOCKS or BIST ends with PSLVERR
+when its sample edge lies from B+2,589 to B+2,844, because the sweep then
+runs in the cycle before it. A coefficient access ends with PSLVERR when BUSY
+or the sweep is set in the cycle that begins at its sample edge, or the
+sweep runs in the cycle before it. ID and the settings registers are refused
+during the sweep too, but the bus side learns of the sweep through a
+synchronizer, so that span can start and end up to 20 cycles later.
+
+The canceller keeps running during BIST. out* follow the receive stream and
+blocks are counted, but no solve or broadcast starts in a block that begins
+while BUSY or the sweep is set. Strobes sampled at edges B+2,588 to B+2,843
+are ignored, and the first rx strobe after that starts block 0 with a
+restart. An rx strobe sampled at B+2,587, the last edge before the sweep,
+still gives out_strobe, but its cancelled value is not specified. Strobe
+checking stops with the sweep, and a strobe that falls due in its first cycle
+may still be flagged as missing. The partitions keep their active sets until
+the first broadcast after the sweep (section Where requests meet gives the
+broadcast that BIST cuts). DONE stays until the next start or rst_n.
 
 Throughput and latency
 ----------------------
