@@ -3,9 +3,10 @@
 from dataclasses import dataclass, field, replace
 
 from fixed import saturate, to_signed, to_unsigned
-from params import (BIST_BUSY_MIN, BIST_DONE_MAX, BLOCK_SAMPLES, COEF_BITS, DELAY_MAX, DELAY_MIN, DIAG_LOAD_SHIFT,
-                    FRAME_BLOCK_POSITION, OUT_BITS, PATHS, SWEEP_MAX, SWEEP_MIN, TAPS, UPDATES_DEFAULT,
-                    UPDATES_IN_TIME, UPDATES_OVERRUN)
+from crossing import sample_edge
+from params import (BIST_CYCLES, BIST_START_EDGES, BIST_SWEEP_CYCLES, BLOCK_SAMPLES, BROADCAST_SWAP, COEF_BITS,
+                    DELAY_MAX, DELAY_MIN, DIAG_LOAD_SHIFT, FRAME_BLOCK_POSITION, OUT_BITS, PATHS, SWEEP_MAX, SWEEP_MIN,
+                    TAPS, UPDATES_DEFAULT, UPDATES_IN_TIME, UPDATES_OVERRUN)
 from path import Path
 from refcorr import ReferenceCorrelator
 from solver import build_matrix, dcd
@@ -25,6 +26,13 @@ ID_VALUE = (0x494353 << 8) | TAPS
 
 # Block positions at which a coefficient or BLOCKS read sees the state of the block start
 READ_POSITIONS = range(8, 41)
+
+# Registers that live on the bus side
+BUS_SIDE = {ID, CTRL, SOLVER, *DELAY}
+
+# Cycles around BIST in which an access that may wait or cross late has no single outcome
+BIST_GUARD = 40
+BUS_SIDE_LAG = 20
 
 
 class ModelError(Exception):
@@ -100,7 +108,13 @@ class Canceller:
         self.overrun = False
         self.blocks = 0
         self.solves = 0
+        self.solves_known = True
         self.bist_start = None
+        self.bist_memory = None
+        self.bist_block = None
+        self.bist_swept = True
+        self.coefficient_edge = None
+        self.edge_exact = True
         self.block_adapt = False
         self.solve_pending = {}
         self.overrun_branches = set()
@@ -135,7 +149,17 @@ class Canceller:
         for deadline, stream, check in sorted((item for item in due if item[0] is not None), key=lambda item: item[0]):
             if deadline < cycle:
                 check.miss()
-                self._strobe_error(stream, deadline)
+                if not self._check_cleared(deadline):
+                    self._strobe_error(stream, deadline)
+
+    def _check_cleared(self, deadline):
+        """True where the sweep after BIST has stopped strobe checking before this deadline."""
+        if self.bist_start is None:
+            return False
+        end = self._bist_end()
+        if deadline == end + 1:
+            raise ModelError(f"a strobe falls due at cycle {deadline}, the first of the sweep after BIST")
+        return end + 1 < deadline <= end + BIST_SWEEP_CYCLES
 
     def clock(self, cycle, rx_strobe, tx_strobe, tx, rx):
         """One stimulus cycle; tx and rx are ((i, q), (i, q)). Returns an Output or None."""
@@ -144,6 +168,18 @@ class Canceller:
             if (rx_strobe or tx_strobe) and cycle >= self.sweep_min:
                 raise ModelError(f"strobe at cycle {cycle} may fall inside the initialization sweep")
             return None
+
+        # The sweep after BIST ignores both strobes, and the first rx strobe after it restarts
+        if self.bist_start is not None and cycle > self._bist_end():
+            if not self.bist_swept:
+                self.bist_swept = True
+                self.restart_pending = True
+            if self._bist_sweep(cycle):
+                for check in (self.tx_check, self.rx_check):
+                    if check.deadline() == cycle:
+                        check.miss()
+                        self._check_cleared(cycle)
+                return None
 
         # Transmit first, so that a tx strobe in the rx strobe's cycle counts as earlier
         if tx_strobe:
@@ -220,8 +256,10 @@ class Canceller:
         # An active path on coefficients that an overrun left unknown makes the sample unknown
         known = all(slots[key][3] for key in PATHS)
         self.block_unknown = self.block_unknown or not known
+        # The sweep after BIST clears the crossbar under the last sample before it
+        last = self.bist_start is not None and cycle == self._bist_end()
         output = Output(cycle, self.block_serial, self.position, out, {key: slots[key][0] for key in PATHS},
-                        not self.free_block and not self.open_samples and known)
+                        not self.free_block and not self.open_samples and known and not last)
         self.open_samples = max(0, self.open_samples - 1)
         self.outputs.append(output)
         return output
@@ -273,8 +311,18 @@ class Canceller:
         self.free_next = False
 
     def _broadcast(self):
-        if self.bist_start is not None and self.cycle < self.bist_start + BIST_DONE_MAX + SWEEP_MAX:
-            raise ModelError("broadcast from a coefficient memory under BIST or its sweep")
+        # A BIST start cuts a broadcast that has not raised its swap, and a solver's broadcast ends at a time that
+        # the specification leaves open
+        first = self.block_start + 1
+        if self._bist_stops(first, self.block_start + BROADCAST_SWAP - 2):
+            self._cut_broadcast(known=not self.free_block, solved=not self.solve_pending)
+            return
+        if self._bist_stops(first, self.cycle):
+            if self.overrun_branches:
+                raise ModelError("BIST start in a block whose solver overruns")
+            if self.solve_pending:
+                self._cut_broadcast(known=False, solved=False)
+                return
 
         # After an overrun no swap follows, and the memory of the branches in the solve is left unknown
         if self.overrun_branches:
@@ -296,32 +344,104 @@ class Canceller:
                                               saturate(value[1] + step[1], COEF_BITS))
             self.solves += 1
         self.solve_pending = {}
+
+        # BIST that started after the broadcast cleared the memory that it carried
+        memory = self.bist_memory if self.bist_block == self.block_serial else self.memory
         for key, path in self.paths.items():
             start = coefficient_index(key[0], key[1], 0)
-            path.load(self.memory[start:start + TAPS])
+            path.load(memory[start:start + TAPS])
+
         # A write after this block began may miss its broadcast, so the next block is left open
         written = self.last_coefficient_write
         self.free_next = written is not None and written >= self.block_start
         self.coefficient_log.append((self.block_serial + 1, list(self.memory)))
 
-    # APB
+    def _cut_broadcast(self, known, solved):
+        """No swap follows this block. Unknown active sets are those of a cut whose timing decides them."""
+        self.solve_pending = {}
+        self.overrun_branches = set()
+        if not solved:
+            self.solves_known = False
+        if not known:
+            for path in self.paths.values():
+                path.load([None] * TAPS)
+        self.free_next = False
+        self.coefficient_log.append((self.block_serial + 1, list(self.memory)))
 
-    def _in_reset(self, cycle):
-        if cycle < self.sweep_min:
-            return True
-        if cycle < self.sweep_max:
-            raise ModelError(f"APB access at cycle {cycle} may fall inside the initialization sweep")
-        return False
+    # BIST, counted in clk edges from the one at which BUSY rises
 
-    def _bist_busy(self, cycle):
+    def _bist_end(self):
+        return self.bist_start + BIST_CYCLES
+
+    def _bist_busy(self, edge):
+        return self.bist_start is not None and self.bist_start <= edge < self._bist_end()
+
+    def _bist_sweep(self, cycle):
+        """True where the sweep after BIST runs in the cycle that begins at this edge."""
         if self.bist_start is None:
             return False
-        elapsed = cycle - self.bist_start
-        if elapsed < BIST_BUSY_MIN:
-            return True
-        if elapsed >= BIST_DONE_MAX + SWEEP_MAX:
+        first = self._bist_end() + 1
+        return first <= cycle < first + BIST_SWEEP_CYCLES
+
+    def _bist_stops(self, first, last):
+        """True where BIST holds the solver and the loader in some cycle from first to last."""
+        if self.bist_start is None:
             return False
-        raise ModelError(f"BIST may or may not be done at cycle {cycle}")
+        end = self._bist_end()
+        spans = ((self.bist_start - 1, end - 1), (end + 1, end + BIST_SWEEP_CYCLES))
+        return any(low <= last and first <= high for low, high in spans)
+
+    def _exactly(self, check, edge):
+        """Evaluate check at the sample edge, which a crossing near a clk edge may take one cycle later."""
+        value = check(edge)
+        if not self.edge_exact and check(edge + 1) != value:
+            raise ModelError(f"the outcome of an access depends on whether it crosses at edge {edge} or later")
+        return value
+
+    def _sample_refused(self, edge):
+        """The sample side refuses an access while the sweep after BIST runs in the cycle before its edge."""
+        return self._exactly(lambda at: self._bist_sweep(at - 1), edge)
+
+    def _bus_side_refused(self, edge):
+        """ID and settings accesses are refused during the sweep after BIST, as the bus side learns of it."""
+        if self.bist_start is None:
+            return False
+        end = self._bist_end()
+        if end + 2 + BUS_SIDE_LAG <= edge <= end + 1 + BIST_SWEEP_CYCLES:
+            return True
+        if end + 2 <= edge <= end + 1 + BIST_SWEEP_CYCLES + BUS_SIDE_LAG:
+            raise ModelError(f"bus-side access at edge {edge}, at an end of the sweep after BIST")
+        return False
+
+    def _enable_refused(self, edge):
+        """A settings write that enables the canceller is refused while BIST runs."""
+        if self.bist_start is None:
+            return False
+        end = self._bist_end()
+        if self.bist_start + BUS_SIDE_LAG <= edge < end - BUS_SIDE_LAG:
+            return True
+        if self.bist_start - BUS_SIDE_LAG <= edge < end + BUS_SIDE_LAG:
+            raise ModelError(f"enabling settings write at edge {edge}, near a start or end of BIST")
+        return False
+
+    # APB, with every access at its sample edge
+
+    def _in_reset(self, edge):
+        if edge < self.sweep_min:
+            return True
+        if edge < self.sweep_max:
+            raise ModelError(f"APB access at edge {edge} may fall inside the initialization sweep")
+        return False
+
+    def _refused(self, edge, address):
+        if self._in_reset(edge):
+            return True
+        if address not in BUS_SIDE and self._sample_refused(edge):
+            return True
+        return self._bus_side_refused(edge)
+
+    def _coefficient_refused(self, edge):
+        return self._exactly(lambda at: self._bist_busy(at) or self._bist_sweep(at), edge)
 
     def _enabled(self):
         if self.bus.enable != self.cfg.enable:
@@ -332,14 +452,14 @@ class Canceller:
         if (index // (2 * TAPS)) in self.solve_pending and self.position not in READ_POSITIONS:
             raise ModelError("coefficient access while the solver may be writing the same branch")
 
-    def apb_write(self, cycle, address, data, cut=False):
+    def apb_write(self, edge, address, data, cut=False):
         """Returns True for OKAY and False for PSLVERR."""
-        self._advance(cycle)
+        self._advance(edge)
         address &= 0xFFC
-        if self._in_reset(cycle):
+        if self._refused(edge, address):
             return False
         if address in (CTRL, SOLVER) or address in DELAY:
-            return self._write_settings(cycle, address, data, cut)
+            return self._write_settings(edge, address, data, cut)
         if address == STATUS:
             self.rx_error &= not data & 1
             self.tx_error &= not data & 2
@@ -347,30 +467,38 @@ class Canceller:
             return True
         if address == BIST:
             if data & 1:
-                if self._bist_busy(cycle) or self._enabled():
+                if self._exactly(lambda at: self._bist_busy(at) or self._bist_sweep(at), edge) or self._enabled():
                     return False
-                self.bist_start = cycle
+                if not self.edge_exact:
+                    raise ModelError(f"BIST start at edge {edge}, whose crossing is too close to a clk edge")
+                if self.coefficient_edge is not None and edge - self.coefficient_edge < BIST_GUARD:
+                    raise ModelError("BIST start while a coefficient access may still wait for the memory")
+                self.bist_start = edge + BIST_START_EDGES
+                self.bist_memory = list(self.memory)
+                self.bist_block = self.block_serial
+                self.bist_swept = False
                 self.memory = [(0, 0)] * COEF_COUNT
             return True
         if COEF <= address < COEF + 4 * COEF_COUNT:
-            if self._bist_busy(cycle):
+            if self._coefficient_refused(edge):
                 return False
+            self.coefficient_edge = edge
             index = (address - COEF) >> 2
             if index // (2 * TAPS) in self.solve_pending:
                 raise ModelError("APB coefficient write in a block in which the solver writes the same branch")
             value = (to_signed(data >> 16, COEF_BITS), to_signed(data, COEF_BITS))
             if value != self.memory[index]:
                 self.memory[index] = value
-                self.last_coefficient_write = cycle
+                self.last_coefficient_write = edge
             return True
         return False
 
-    def _write_settings(self, cycle, address, data, cut):
+    def _write_settings(self, edge, address, data, cut):
         bundle = self.bus.copy()
         if address == CTRL:
             bundle.enable = bool(data & 1)
             bundle.adapt = bool(data & 2)
-            if bundle.enable and self._bist_busy(cycle):
+            if bundle.enable and self._enable_refused(edge):
                 return False
         elif address == SOLVER:
             bundle.solver = data & 0x3F
@@ -388,11 +516,11 @@ class Canceller:
         self.pending = True
         return True
 
-    def apb_read(self, cycle, address):
+    def apb_read(self, edge, address):
         """Returns (okay, value)."""
-        self._advance(cycle)
+        self._advance(edge)
         address &= 0xFFC
-        if self._in_reset(cycle):
+        if self._refused(edge, address):
             return False, 0
         if address == ID:
             return True, ID_VALUE
@@ -403,7 +531,7 @@ class Canceller:
         if address in DELAY:
             return True, self.bus.delays[DELAY[address]]
         if address == STATUS:
-            return True, self.status(cycle)
+            return True, self.status(edge)
         if address == BLOCKS:
             if self.solve_pending and self.position not in READ_POSITIONS:
                 raise ModelError("BLOCKS read while a solve may complete")
@@ -411,12 +539,13 @@ class Canceller:
         if address == BIST:
             if self.bist_start is None:
                 return True, 0
-            if self._bist_busy(cycle):
+            if self._exactly(self._bist_busy, edge):
                 return True, 1
             return True, 2 | int(self.bist_failing != 0) << 2 | self.bist_failing << 8
         if COEF <= address < COEF + 4 * COEF_COUNT:
-            if self._bist_busy(cycle):
+            if self._coefficient_refused(edge):
                 return False, 0
+            self.coefficient_edge = edge
             index = (address - COEF) >> 2
             self._check_solve_conflict(index)
             value = self.memory[index]
@@ -425,10 +554,10 @@ class Canceller:
             return True, to_unsigned(value[0], 16) << 16 | to_unsigned(value[1], 16)
         return False, 0
 
-    def status(self, cycle):
+    def status(self, edge):
         if self.overrun_branches and self.position is not None and self.position > 200:
             raise ModelError("STATUS.OVERRUN may or may not be set yet")
-        busy = self._bist_busy(cycle)
+        busy = self._exactly(self._bist_busy, edge)
         return (int(self.rx_error) | int(self.tx_error) << 1 | int(self.overrun) << 2
                 | int(self.pending) << 3 | int(busy) << 4)
 
@@ -452,25 +581,42 @@ class Request:
     data: int = 0
     mask: int = 0xFFFFFFFF
     cut: bool = False
+    reset_cut: bool = False
     okay: bool = None
     value: int = None
+    edge: int = None
+    exact: bool = True
 
 
 def run(lines, requests, model=None):
-    """Run stimulus lines and APB or reset requests in cycle order; fills in the responses."""
+    """Run stimulus lines, and APB or reset requests, in cycle order; fills in the responses.
+
+    An access runs at its sample edge. One that rst_n cuts (reset_cut) ends with PSLVERR.
+    """
     model = model or Canceller()
     items = [(line.cycle, 0, number, line) for number, line in enumerate(lines)]
-    items += [(request.cycle, 1, number, request) for number, request in enumerate(requests)]
+    for number, request in enumerate(requests):
+        time = request.cycle
+        if request.action in ("write", "read"):
+            request.edge, request.exact = sample_edge(request.cycle)
+            time = request.edge
+        items.append((time, 1, number, request))
     items.sort(key=lambda item: item[:3])
     for cycle, kind, _, item in items:
         if kind == 0:
             model.clock(cycle, item.rx_strobe, item.tx_strobe, item.tx, item.rx)
+            continue
+        model.edge_exact = item.exact
+        if item.action in ("write", "read") and item.reset_cut:
+            item.okay = False
         elif item.action == "write":
-            item.okay = model.apb_write(cycle, item.address, item.data, item.cut)
+            item.okay = model.apb_write(item.edge, item.address, item.data, item.cut)
         elif item.action == "read":
-            item.okay, item.value = model.apb_read(cycle, item.address)
+            item.okay, item.value = model.apb_read(item.edge, item.address)
             if item.okay and item.address & 0xFFC == STATUS and item.mask & 8 and model.pending_unsure:
                 raise ModelError("STATUS.PENDING after a write that presetn may have cut")
+            if item.okay and item.address & 0xFFC == BLOCKS and item.mask >> 16 and not model.solves_known:
+                raise ModelError("BLOCKS read of a solve count that a BIST start left open")
             if item.value is not None:
                 item.value &= item.mask
         elif item.action in ("rst_n", "test_reset"):

@@ -43,8 +43,14 @@ MANTISSA_BITS = 14
 # Reset and memory timing, in clk cycles
 SWEEP_MIN = 256
 SWEEP_MAX = 270
-BIST_BUSY_MIN = 2000
-BIST_DONE_MAX = 4000
+
+# BIST, in clk edges from the one at which BUSY rises, which is two after the sample edge of the start
+BIST_START_EDGES = 2
+BIST_CYCLES = 2587
+BIST_SWEEP_CYCLES = 256
+
+# Broadcast of a block without a solve, in clk edges after the one that samples the rx strobe of sample 0
+BROADCAST_SWAP = 61
 
 # Paths in instance order, (transmit, receive)
 PATHS = ((0, 0), (1, 0), (0, 1), (1, 1))

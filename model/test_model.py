@@ -5,6 +5,7 @@ import sys
 
 import numpy as np
 
+from crossing import sample_edge
 from params import TAPS
 from path import filter_estimate
 from refcorr import accumulate, normalize, pack_word
@@ -87,11 +88,21 @@ def check_dcd_saturation():
     assert trace[-1][4] == [(976, 0)], trace[-1][4]
 
 
+def check_sample_edges():
+    # Event at cycle 100: clk falls at 3,074,025 ps, pclk falls at 3,093,100, P is 3,123,100, and the first clk
+    # edge after it starts cycle 108, so the sample edge is 110, 2,060 ps clear of the edge before P
+    assert sample_edge(100) == (110, True), sample_edge(100)
+
+    # Event at cycle 139: P at 3,403,100 ps lies 27 ps before the clk edge of cycle 146
+    assert sample_edge(139) == (148, False), sample_edge(139)
+
+
 CHECKS = [
     ("filter rounding and saturation", check_filter_rounding),
     ("lag-word renormalization", check_lag_words),
     ("DCD steps", check_dcd_steps),
     ("DCD step saturation", check_dcd_saturation),
+    ("sample edge of an access", check_sample_edges),
 ]
 
 
