@@ -11,8 +11,10 @@ import numpy as np
 from canceller import (BIST, BLOCKS, COEF, CTRL, DELAY, ID, READ_POSITIONS, SOLVER, STATUS, Canceller, Request,
                        coefficient_index, run)
 from channel import Channel, Streams, band_limited, cancellation, noise, quantize, received
+from crossing import PCLK_PERIOD, TimingError, clk_fall, clk_rise, rising_pclk_after, sample_edge
 from fixed import to_unsigned
-from params import BLOCK_SAMPLES, OUT_BITS, RX_BITS, SLOT_CYCLES, SWEEP_MAX, TAPS
+from params import (BIST_CYCLES, BIST_START_EDGES, BIST_SWEEP_CYCLES, BLOCK_SAMPLES, OUT_BITS, RX_BITS, SLOT_CYCLES,
+                    SWEEP_MAX, TAPS)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -40,6 +42,66 @@ STATUS_FIELDS = 0x1F
 def pclk_cycles(count):
     """clk cycles that cover count pclk cycles."""
     return math.ceil(count * CLK_PER_PCLK)
+
+
+def event_for_edge(edge):
+    """Latest event cycle whose access has this sample edge, with the margin kept; None if there is none."""
+    for cycle in range(edge - 1, edge - 20, -1):
+        try:
+            found, exact = sample_edge(cycle)
+        except TimingError:
+            continue
+        if found == edge and exact:
+            return cycle
+        if found < edge:
+            return None
+    return None
+
+
+def event_in(low, high):
+    """Earliest event cycle whose access has its sample edge from low to high, with the margin kept."""
+    for cycle in range(low - 20, high):
+        try:
+            edge, exact = sample_edge(cycle)
+        except TimingError:
+            continue
+        if low <= edge <= high and exact:
+            return cycle
+    raise ValueError(f"no event has its sample edge from {low} to {high}")
+
+
+def bist_run(earliest, offsets):
+    """Event cycles of a BIST start at or after earliest and of reads at these sample edges from B.
+
+    Returns B, the edge at which BUSY rises, and the cycles of the start and of each read.
+    """
+    for busy in range(earliest, earliest + 200):
+        start = event_for_edge(busy - BIST_START_EDGES)
+        reads = [event_for_edge(busy + offset) for offset in offsets]
+        if start is not None and None not in reads:
+            return busy, start, reads
+    raise ValueError(f"no BIST start near cycle {earliest} reaches the edges {offsets}")
+
+
+def acknowledge_window(cycle):
+    """Times (ps) in which the bus side holds the returning acknowledge of a STATUS or BIST read at cycle.
+
+    The sample side acknowledges two edges after the sample edge, the bus side sees it two pclk edges later and
+    ends the access two pclk edges after that. Placement only: the specification does not give these times.
+    """
+    edge, _ = sample_edge(cycle)
+    seen = rising_pclk_after(clk_rise(edge + 2)) + PCLK_PERIOD
+    return seen, seen + 2 * PCLK_PERIOD
+
+
+def read_cut_by(reset_cycle):
+    """Event cycle of a read whose acknowledge is returning when rst_n falls at reset_cycle."""
+    fall = clk_fall(reset_cycle)
+    for cycle in range(reset_cycle - 5, reset_cycle - 40, -1):
+        first, last = acknowledge_window(cycle)
+        if first + 2000 < fall < last - 2000:
+            return cycle
+    raise ValueError(f"no read before cycle {reset_cycle} has its acknowledge returning then")
 
 
 def pack_coefficient(value):
@@ -118,8 +180,8 @@ class Case:
         self.expected.append((request, okay, None))
         return cycle + (SETTINGS_SPACING if address & 0xFFC in SETTINGS else ACCESS_SPACING)
 
-    def read(self, cycle, address, mask=ALL_ONES, value=None, okay=True):
-        request = Request(cycle, "read", address, mask=mask)
+    def read(self, cycle, address, mask=ALL_ONES, value=None, okay=True, reset_cut=False):
+        request = Request(cycle, "read", address, mask=mask, reset_cut=reset_cut)
         self.requests.append(request)
         self.expected.append((request, okay, value))
         return cycle + ACCESS_SPACING
@@ -222,7 +284,7 @@ class Case:
                 busy = previous.data
             elif previous.action == "presetn":
                 busy = pclk_cycles(previous.data)
-            elif previous.cut:
+            elif previous.cut or previous.reset_cut:
                 busy = 1
             elif previous.action == "write" and previous.address & 0xFFC in SETTINGS:
                 busy = SETTINGS_SPACING
@@ -538,7 +600,9 @@ def resets():
     cycle = case.read(cycle, DELAY_ADDRESS[(0, 0)], mask=0x3FF, value=16)
     case.read(case.at(3, 100), STATUS, mask=STATUS_FIELDS, value=0)
 
-    # rst_n in mid-traffic, then an access in the first cycle after it
+    # A STATUS read whose acknowledge is returning when rst_n falls ends at once, then an access in the first
+    # cycle after the reset
+    case.read(read_cut_by(reset_cycle), STATUS, okay=False, reset_cut=True)
     case.read(reset_cycle + 10, ID, okay=False)
     cycle = reset_cycle + 10 + RESET_QUIET
     cycle = case.read(cycle, CTRL, mask=0x3, value=0)
@@ -637,23 +701,56 @@ def apb_map():
 def bist():
     case = Case("bist", 21)
     delays = {(0, 0): 8, (1, 0): 12, (0, 1): 16, (1, 1): 20}
+    swept = BIST_CYCLES + 1 + BIST_SWEEP_CYCLES
 
-    # Traffic in blocks 0 to 3, stopped after position 60 of block 3, two blocks after the first run and
-    # five after the second, which rst_n cuts
+    # Traffic in blocks 0 to 3, stopped after position 60 of block 3
     case.slots(3 * BLOCK_SAMPLES + 61, phase=2, start=START)
     stop = case.streams.rx_cycles[-1]
-    bist_start = stop + 400
-    restart = bist_start + 4600 + 1000
-    case.slots(2 * BLOCK_SAMPLES + 61, phase=2, start=restart)
+
+    # First run, with a read in the last cycle of BUSY and traffic again from the first edge after the sweep
+    busy, bist_start, (last_busy,) = bist_run(stop + 400, [BIST_CYCLES - 1])
+    case.slots(2 * BLOCK_SAMPLES + 61, phase=2, start=busy + swept)
     second_stop = case.streams.rx_cycles[-1]
-    second_start = second_stop + 400
+
+    # Second run, cut by rst_n
+    _, second_start, _ = bist_run(second_stop + 400, [])
     reset_cycle = second_start + 1000
     case.rst_n(reset_cycle, 10)
-    case.slots(5 * BLOCK_SAMPLES, phase=2, start=reset_cycle + 10 + SWEEP_MAX)
+
+    # Third run, started in the broadcast of block 6 after the reset, with traffic up to the last edge before its
+    # sweep. B lies five cycles after an rx strobe, so that a later one falls exactly on the fall of BUSY.
+    restart = reset_cycle + 10 + SWEEP_MAX
+    first = restart + 6 * BLOCK_SAMPLES * SLOT_CYCLES
+    for offset in (47, 41, 53, 59):
+        third_busy = first + offset
+        third_start = event_for_edge(third_busy - BIST_START_EDGES)
+        refused = event_for_edge(third_busy + BIST_CYCLES + 2)
+        if third_start is not None and refused is not None:
+            break
+    else:
+        raise ValueError("no BIST start in the broadcast of the third run")
+    case.slots((third_busy + BIST_CYCLES - restart) // SLOT_CYCLES + 1, phase=2, start=restart)
+    after_third = third_busy + swept + 60
+    fourth = after_third + 4 * ACCESS_SPACING + 1000
+
+    # Fourth run, started in block 3 after the third while the solver writes branch 1 back. The offsets place it in
+    # that write-back as the RTL runs this case; the specification leaves the solver's time open.
+    solving = fourth + 3 * BLOCK_SAMPLES * SLOT_CYCLES
+    for offset in (599, 593, 605):
+        fourth_busy = solving + offset
+        fourth_start = event_for_edge(fourth_busy - BIST_START_EDGES)
+        if fourth_start is not None:
+            break
+    else:
+        raise ValueError("no BIST start in the write-back of the fourth run")
+    case.slots((fourth_busy + BIST_CYCLES - fourth) // SLOT_CYCLES + 1, phase=2, start=fourth)
+    fifth = fourth_busy + swept
+    case.slots(2 * BLOCK_SAMPLES, phase=2, start=fifth)
     case.error_streams = ["rx", "tx", "rx", "tx"]
     case.plan()
     case.channel = Channel(case.rng, delays, gain=0.4)
     coefficients = channel_coefficients(case.channel)
+    serial = {cycle: block for (block, position), cycle in case.positions.items() if position == 0}
 
     # Channel coefficients from block 1, refused BIST start while enabled
     case.configure(10, ctrl=1, delays=delays)
@@ -667,22 +764,24 @@ def bist():
     case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
     cycle = case.write(bist_start, BIST, 1)
 
-    # Refused while it runs
+    # Refused while it runs, and still BUSY in its last cycle
     cycle = case.read(cycle + 200, BIST, mask=0x7, value=0x1)
     cycle = case.read(cycle, STATUS, mask=0x10, value=0x10)
     cycle = case.write(cycle, COEF, 0x00010001, okay=False)
     cycle = case.read(cycle, COEF, okay=False)
     cycle = case.write(cycle, CTRL, 1, okay=False)
     case.write(cycle, BIST, 1, okay=False)
+    case.read(last_busy, BIST, mask=0x7, value=0x1)
 
     # Done, and the coefficients are zero
-    cycle = case.read(bist_start + 4400, BIST, mask=0x1FF07, value=0x2)
-    cycle = case.read(cycle, STATUS, mask=0x10, value=0)
-    cycle = case.read_coefficients(cycle, (0, 1, TAPS, 4 * TAPS - 1))
-    case.configure(cycle, ctrl=1)
+    block = serial[busy + swept]
+    cycle = case.read_coefficients(case.at(block, 8), (0, 1, TAPS, 4 * TAPS - 1))
+    cycle = case.read(cycle, BIST, mask=0x1FF07, value=0x2)
+    case.read(cycle, STATUS, mask=0x10, value=0)
+    case.configure(case.at(block, 100), ctrl=1)
 
     # A second run, cut by rst_n
-    case.configure(case.at(5, 100), ctrl=0)
+    case.configure(case.at(block + 1, 100), ctrl=0)
     cycle = case.read(second_stop + 100, STATUS, mask=STATUS_FIELDS, value=0x3)
     case.write(cycle, STATUS, 0x3)
     cycle = case.write(second_start, BIST, 1)
@@ -695,6 +794,34 @@ def bist():
     cycle = case.configure(cycle, ctrl=1, delays={**delays, (0, 0): 512})
     case.load(cycle, coefficients)
 
+    # Disabled from block 6, whose broadcast carries a tap 0 of u_path_00 written after the last swap. The third
+    # run cuts that broadcast, so the partitions keep the channel's set.
+    block = serial[restart]
+    case.configure(case.at(block + 5, 40), ctrl=0, delays=delays)
+    case.write(event_in(first - 8, first), COEF, pack_coefficient((8192, -8192)))
+    case.write(third_start, BIST, 1)
+    case.read(refused, BIST, okay=False)
+
+    # Enabled at the restart after the sweep, so that block 0 runs on the kept set and block 1 on zeros
+    cycle = case.read(after_third, BIST, mask=0x1FF07, value=0x2)
+    cycle = case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+    cycle = case.read(cycle, COEF, value=0)
+    case.configure(cycle, ctrl=1)
+    block = serial[fourth]
+    case.read_coefficients(case.at(block + 1, 8), (0, TAPS, 2 * TAPS, 3 * TAPS))
+
+    # Adapting in blocks 2 and 3, disabled in block 3, whose solve the fourth run stops in its write-back
+    case.configure(case.at(block + 1, 40), ctrl=3)
+    case.configure(case.at(block + 2, 40), ctrl=2)
+    case.write(fourth_start, BIST, 1)
+
+    # Nothing of the stopped solve is left, and the solve count is free, so BLOCKS is read for its block count
+    block = serial[fifth]
+    cycle = case.read_coefficients(case.at(block, 8), (0, 2 * TAPS + 1))
+    cycle = case.read(cycle, BLOCKS, mask=0xFFFF)
+    case.read(cycle, BIST, mask=0x1FF07, value=0x2)
+    case.configure(case.at(block, 100), ctrl=1)
+
     count = len(case.streams.tx_cycles)
     return case.finish([gaussian(case.rng, count, 500), gaussian(case.rng, count, 500)])
 
@@ -706,9 +833,8 @@ def bist_fault():
     # Run with +stuck_sram=u_path_00, whose delay line has a stuck bit. The canceller stays disabled.
     case.slots(2 * BLOCK_SAMPLES, phase=2, start=START)
     stop = case.streams.rx_cycles[-1]
-    bist_start = stop + 400
-    restart = bist_start + 4600 + 1000
-    case.slots(BLOCK_SAMPLES, phase=2, start=restart)
+    busy, bist_start, (first_done,) = bist_run(stop + 400, [BIST_CYCLES])
+    case.slots(BLOCK_SAMPLES, phase=2, start=bist_start + 5600)
     case.error_streams = ["rx", "tx"]
     case.plan()
     case.channel = Channel(case.rng, {(0, 0): 8, (1, 0): 12, (0, 1): 16, (1, 1): 20}, gain=0.4)
@@ -718,11 +844,11 @@ def bist_fault():
     cycle = case.read(cycle, BIST, mask=0x1FF07, value=0)
     case.read(cycle, STATUS, mask=0x10, value=0)
 
-    # The run fails on u_path_00 alone
+    # The run fails on u_path_00 alone, read in the first cycle of DONE
     cycle = case.write(bist_start, BIST, 1)
     case.read(cycle + 200, BIST, mask=0x1FF07, value=0x1)
-    cycle = case.read(bist_start + 4400, BIST, mask=0x1FF07)
-    case.read(cycle, STATUS, mask=STATUS_FIELDS)
+    case.read(first_done, BIST, mask=0x1FF07, value=0x106)
+    case.read(busy + BIST_CYCLES + 1 + BIST_SWEEP_CYCLES + 60, STATUS, mask=STATUS_FIELDS)
 
     # rst_n in test mode clears the outputs at once
     case.test_reset(case.streams.rx_cycles[-1] + 40, 20)
