@@ -6,7 +6,7 @@ no part in it. Each finding below came with a concrete failing case. The
 plan and the implementation plan (``doc/plan.rst``) carry every fix. The last
 column names the bench run (``+test=NAME`` of the top-level testbench), the
 flow run or the check that shows the finding closed. Every bench run and check named
-below passed in the clean-clone build of commit ``9f37f7b``
+in the two review tables passed in the clean-clone build of commit ``9f37f7b``
 (``runs/release-2.rst``), which also ran the partition and top to GDS and
 through the whole sign-off.
 
@@ -94,4 +94,39 @@ R2-5    serious   Holding one path corrupts the solution of the   A branch is no
 R2-6    serious   The estimated Toeplitz matrix need not be       Diagonal load of an eighth of the branch's      ``converge`` on band-limited
                   positive definite, so coordinate descent can    summed reference power on every diagonal term.  references, and the model's
                   diverge.                                                                                        convergence runs.
+======  ========  ==============================================  ==============================================  ======================================
+
+Findings from the mutant runs
+-----------------------------
+
+These came out of the work on the mutants that survived the sign-off mutants
+check at commit ``d5e0637``. The RTL is frozen (implementation plan, section
+RTL freeze), so each fix is a statement in the interface specification or an
+entry among the bench's known weaknesses, and no design change. The runs
+named here passed in the bench of both mutants runs in
+``runs/mutants-1.rst``.
+
+======  ========  ==============================================  ==============================================  ======================================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ======================================
+B-1     minor     The solver's write-back retries a word that     None in the RTL. The retry and the hold of the  ``bist``, fourth run: BIST starts at
+                  the coefficient memory refuses, but no          write-back's pair register are dead logic, and  the edge at which the write-back of
+                  sequence reaches a retry that matters. The      the mutant that loads that register in every    branch 1 enters its read state. It
+                  memory refuses the solver only while BIST or    cycle (top 11) stays a known weakness of the    passes with that mutant as well.
+                  its sweep holds it, and APB and the loader      bench.
+                  always yield to the solver. A BIST start stops
+                  the solver at the edge at which BUSY rises, so
+                  a retry lasts one cycle, is flushed, and still
+                  finds the pair register as it was loaded. The
+                  sweep follows only rst_n or BIST.
+B-2     minor     The crossbar clears its error register while    The interface specification leaves the value    ``bist``, third run: an rx strobe at
+                  the sweep after BIST runs, so an rx strobe      of that sample open.                            the last edge before the sweep.
+                  sampled at the last edge before the sweep
+                  gives out_strobe with out* at zero, not the
+                  receive sample.
+B-3     minor     The strobe checks still run in the first cycle  The interface specification says that a strobe  None. The cases keep strobes off that
+                  of the sweep after BIST, so a strobe due then   due then may still be flagged, and the model    cycle, and a scratch run with an rx
+                  sets RX_ERR or TX_ERR although the sweep        refuses a case with one.                        strobe due there showed RX_ERR set.
+                  ignores it. Strobes due later in the sweep set
+                  nothing.
 ======  ========  ==============================================  ==============================================  ======================================
