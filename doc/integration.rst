@@ -196,9 +196,9 @@ What is not signed off
 The block is not signed off. Every timing, layout and deck check passes at
 both levels, and the verdict is SIGNOFF OPEN at both.
 
-- The bench catches 24 of 30 drawn mutants at the top and 23 of 30 in the
-  partition, against a bar of 26. The top's level check stays open with
-  it.
+- The bench catches 24 of 30 drawn mutants in the partition, against a bar
+  of 26 (26 of 30 at the top, ``runs/mutants-1.rst``). The top's level check
+  stays open with it.
 - The electromigration check fails at both levels, at worst 144.5% of the
   allowed density on a Metal1 link inside a cell pin, with a derating whose
   constants are assumed (Power and electromigration, section Open items).

@@ -22,3 +22,5 @@ release-2,ics_path,9f37f7b,signoff,1.163,0,0.094,0,0,262453,14402,clean clone; m
 release-2,ics_top,9f37f7b,signoff,0.588,0,0.094,0,0,405364,24413,clean clone; make signoff; OPEN (29 passed; mutants and levels open); all own checks pass but electromigration
 release-3,ics_path,25f5f22,signoff,1.163,0,0.094,0,0,262453,14402,clean clone; make signoff and make handoff; OPEN (28 passed; mutants open)
 release-3,ics_top,25f5f22,signoff,0.588,0,0.094,0,0,405364,24413,clean clone; make signoff and make handoff; OPEN (29 passed; mutants and levels open)
+mutants-1,ics_top,ac581f4,mutants,,,,,,,,bench mutants and coverage only; 26 of 30 caught (15 of 20 in control); lines 99.1% and branches 97.8%; PASS with the empty pending row removed
+mutants-1,ics_path,ac581f4,mutants,,,,,,,,bench mutants and coverage only; 24 of 30 caught (16 of 20 in control); OPEN on its pending row
