@@ -43,3 +43,5 @@ em-3-6,ics_top,d5e0637+trial,final,0.508,0,0.109,0,0,,,trees of buf_4 at most; i
 em-3-7,ics_top,1ea0c5e,ir,0.503,0,0.100,0,0,,,global route on the tracks; EM 5 items worst 120.0% FAIL (neighbouring tree buf_8)
 em-3-8,ics_top,1ea0c5e+trial,route,,,,0,0,,,tree buf_8 kept off shared rails; detailed route left 1 antenna violation; stopped
 em-3-9,ics_top,6ea431d+trial,ir,0.502,0,0.102,0,0,,,trial 8 with the 33.6 um partition; EM PASS worst 96.8%; partition EM PASS 77.0%
+mutants-1,ics_top,ac581f4,mutants,,,,,,,,bench mutants and coverage only; 26 of 30 caught (15 of 20 in control); lines 99.1% and branches 97.8%; PASS with the empty pending row removed
+mutants-1,ics_path,ac581f4,mutants,,,,,,,,bench mutants and coverage only; 24 of 30 caught (16 of 20 in control); OPEN on its pending row
