@@ -224,6 +224,30 @@ ignored during the sweep, and the first rx strobe after it starts block 0
 with a restart. DONE
 stays until the next start or rst_n.
 
+SRAM pins
+---------
+
+Each of the nine SRAMs has a functional port and a BIST port, and A_BIST_EN
+selects between them at every rising edge of clk (the kit's SRAM datasheet,
+section Operation Tables). An access is an edge at which the selected port
+has its MEN high together with REN or WEN. The block keeps to these rules at
+the pins of every macro, and on each port of a two-port macro:
+
+1. There is no functional access (A_MEN with A_REN or A_WEN) at an edge at
+   which A_BIST_EN is high.
+2. A_BIST_EN has the same value at the edge before and at the edge after
+   every access, functional or BIST, as at the access itself. No access
+   falls on the last edge before A_BIST_EN changes or on the first edge
+   after it, so A_BIST_EN is steady for one cycle on each side.
+3. A_DLY and B_DLY are tied to 1.
+4. In test_mode every MEN and BIST MEN is held low.
+
+rst_n is the only exception to rule 2. It may cut a BIST run at any edge,
+and it drops A_BIST_EN at once, so the edge before may carry a BIST access.
+The contents of the SRAMs are then not kept. The initialization sweep that
+follows rewrites the coefficient, residual and correlation RAMs, and a held
+path reads the delay line as zeros until its own writes have replaced them.
+
 Throughput and latency
 ----------------------
 
