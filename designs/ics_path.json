@@ -59,6 +59,7 @@
       "rtl/ics_sync.v",
       "rtl/ics_top.v",
       "rtl/ics_transmit_pipe.v",
+      "tb/monitors/ics_apb_response_monitor.sv",
       "tb/ics_top_tb.sv"
     ],
     "inc": [

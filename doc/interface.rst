@@ -248,6 +248,27 @@ The contents of the SRAMs are then not kept. The initialization sweep that
 follows rewrites the coefficient, residual and correlation RAMs, and a held
 path reads the delay line as zeros until its own writes have replaced them.
 
+Output hold
+-----------
+
+Every output holds its value between the events below, in every cycle,
+whether or not the value is in use then.
+
+===========================  ==================================================================
+Output                       Changes only
+===========================  ==================================================================
+out0_*, out1_*               in a cycle with out_strobe, and to zero while rst_n is low
+apb_prdata                   at the pclk edge that raises apb_pready, and to zero while presetn
+                             is low
+apb_pready, apb_pslverr      high only for the cycle that ends an access phase, and low while
+                             presetn is low; apb_pslverr only together with apb_pready
+===========================  ==================================================================
+
+With apb_pready high, apb_prdata carries the data of a read that ends OKAY,
+and zero for a write and for any access that ends with PSLVERR. It then
+holds that value until the next response, so outside an access it shows the
+data of the last response, or zero after presetn.
+
 Throughput and latency
 ----------------------
 
