@@ -109,6 +109,17 @@ $(PATH_DIR)/equiv-place/passed: $(PATH_DIR)/equiv-place.stamp
 model-check:
 	python3 model/test_model.py
 
+# The bench's own file list, with the monitors bound into the design that sign-off's bench leaves out, on
+# every run of the top's sign-off
+BENCH_DIR := $(BUILD)/bench
+.PHONY: bench-monitors
+bench-monitors:
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ics_top_tb \
+		-f tb/ics_top_tb.f --Mdir $(BENCH_DIR)/obj -o bench > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+	python3 tb/run_bench.py $(BENCH_DIR)/obj/bench designs/ics_top.json $(BENCH_DIR)/runs
+
 # Sign-off groups that CI runs on each level
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants,coverage
 .PHONY: signoff-ci-top signoff-ci-path signoff-early-path signoff-early-top
@@ -126,7 +137,7 @@ signoff-early-top: $(TOP_DIR)/3_place.def
 
 # Continuous integration: bench, placement of both levels, equivalence, early sign-off and the floorplan check
 .PHONY: ci
-ci: model-check signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
+ci: model-check bench-monitors signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
 	@echo "ci: all checks passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
