@@ -315,6 +315,51 @@ may still be flagged as missing. The partitions keep their active sets until
 the first broadcast after the sweep (section Where requests meet gives the
 broadcast that BIST cuts). DONE stays until the next start or rst_n.
 
+SRAM pins
+---------
+
+Each of the nine SRAMs has a functional port and a BIST port, and A_BIST_EN
+selects between them at every rising edge of clk (the kit's SRAM datasheet,
+section Operation Tables). An access is an edge at which the selected port
+has its MEN high together with REN or WEN. The block keeps to these rules at
+the pins of every macro, and on each port of a two-port macro:
+
+1. There is no functional access (A_MEN with A_REN or A_WEN) at an edge at
+   which A_BIST_EN is high.
+2. A_BIST_EN has the same value at the edge before and at the edge after
+   every access, functional or BIST, as at the access itself. No access
+   falls on the last edge before A_BIST_EN changes or on the first edge
+   after it, so A_BIST_EN is steady for one cycle on each side.
+3. A_DLY and B_DLY are tied to 1.
+4. In test_mode every MEN and BIST MEN is held low.
+
+rst_n is the only exception to rule 2. It may cut a BIST run at any edge,
+and it drops A_BIST_EN at once, so the edge before may carry a BIST access.
+The contents of the SRAMs are then not kept. The initialization sweep that
+follows rewrites the coefficient, residual and correlation RAMs, and a held
+path reads the delay line as zeros until its own writes have replaced them.
+
+Output hold
+-----------
+
+Every output holds its value between the events below, in every cycle,
+whether or not the value is in use then.
+
+===========================  ==================================================================
+Output                       Changes only
+===========================  ==================================================================
+out0_*, out1_*               in a cycle with out_strobe, and to zero while rst_n is low
+apb_prdata                   at the pclk edge that raises apb_pready, and to zero while presetn
+                             is low
+apb_pready, apb_pslverr      high only for the cycle that ends an access phase, and low while
+                             presetn is low; apb_pslverr only together with apb_pready
+===========================  ==================================================================
+
+With apb_pready high, apb_prdata carries the data of a read that ends OKAY,
+and zero for a write and for any access that ends with PSLVERR. It then
+holds that value until the next response, so outside an access it shows the
+data of the last response, or zero after presetn.
+
 Throughput and latency
 ----------------------
 
