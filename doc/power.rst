@@ -39,22 +39,24 @@ taps                   TopMetal2  20 um     five a rail along the north edge, VD
                                             VSS in turn at a tenth of the die width
 bus                    TopMetal2  16 um     one a rail just inside the north
                                             partitions, VDD nearer the edge
-crossing straps        TopMetal2  10 um     100.8 um pitch across the whole die, into
-                                            the bus, onto every TopMetal1 below them
-middle-column straps   TopMetal1  9.0 um    12 a rail at 67.2 um pitch
-margin straps          TopMetal1  9.6 um    one pair in each outer margin
+crossing straps        TopMetal2  20 um     67.2 um pitch a rail across the whole die,
+                                            into the bus, onto every TopMetal1 below
+middle-column straps   TopMetal1  4.8 um    24 a rail at 33.6 um pitch
+column-end straps      TopMetal1  4.0 um    one of the far net at each end of the
+                                            middle column (VSS west, VDD east)
+margin straps          TopMetal1  3.6 um    two pairs over each outer margin's rows
 rails and stacks       Metal1,    0.44 um,  as in the partition, in the top's own rows
                        vias       2 cuts
 SRAM straps            Metal5     2.0 um    10 um pitch across each SRAM
 =====================  =========  ========  ============================================
 
-The middle column and the margins give 127.2 um of TopMetal1 a rail, against
+The middle column and the margins give 129.6 um of TopMetal1 a rail, against
 the 120 um that the plan derived for the top's share of the drop at its first
-estimate of 100 mW. The workload measured 122.4 mW at the top, with the
-partitions counted (``runs/release-1.rst``), which would ask for about 147 um
-if the width were scaled with the power alone. The measured drop of 0.76%
-against the top's 1.2% shows that 127.2 um is enough, so the width was not
-changed. The partitions' TopMetal1 is not counted in that feed, because it
+estimate of 100 mW. The pitch, the column ends, the margin pairs and the
+width of the TopMetal2 crossings were set by the electromigration trials
+(``runs/em-3.rst``) rather than by the drop, which stays well inside the
+top's 1.2%. The crossings cover 60% of the die on TopMetal2, above the kit's
+minimum density of 25% and below its maximum of 70%. The partitions' TopMetal1 is not counted in that feed, because it
 only reaches the top's logic through the TopMetal2 straps.
 
 Static drop
@@ -80,10 +82,7 @@ The feed points are taken from the routed top. ``flow/ics_path/power_sources.py`
 finds the TopVia2 arrays that land on each copy, maps their centres into the
 partition's frame by the copy's location and orientation, and writes
 ``signoff/ics_path.power.toml`` for the copy with the fewest TopVia2 cuts. It
-stops if a point falls on no strap of its own net. The north copies also take
-the bus along their top edge, so the weakest feed is on a south copy. Both
-south copies receive the same arrays, and the first by name (u_path_01) is
-used. Rerun the generator and commit its output whenever either level's grid
+stops if a point falls on no strap of its own net. Rerun the generator and commit its output whenever either level's grid
 or the top's floorplan changes:
 
 ::
@@ -91,11 +90,9 @@ or the top's floorplan changes:
     python3 flow/ics_path/power_sources.py build/ics_top/final.def \
         build/ics_path/final.def ics_path signoff/ics_path.power.toml
 
-On the current layouts this gives 154 points on VDD, at 51.66 um plus
-multiples of 100.8 um, and 176 on VSS, at 102.06 um plus multiples of
-100.8 um and at 3.13 um, where the lowest VSS crossing overlaps the
-partition's edge. The north copies are fed at 15.54 um (VDD) and 65.94 um
-(VSS) plus multiples of 100.8 um, and from the bus.
+On the current layouts the copy with the fewest cuts is u_path_10, fed at
+239 points on VDD and 242 on VSS, on 11 crossings of each net spaced 67.2 um
+apart over its 22 straps of each net.
 
 Electromigration limits
 -----------------------

@@ -24,6 +24,7 @@ foreach clock [all_clocks] {
     }
 }
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $other_clocks] -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
     -buf_list $cts_buffers -root_buf $root_buffer -no_inverters
 set_propagated_clock [all_clocks]
 puts "cts: trees built on [llength $tap_nets] taps, [llength $gated_nets] gated nets and $other_clocks"

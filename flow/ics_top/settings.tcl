@@ -53,8 +53,8 @@ set margin_strap_width 3.6
 set margin_strap_spacing 2.0
 set margin_strap_pairs 2
 set column_end_strap_width 4.0
-set crossing_strap_width 10.0
-set crossing_strap_pitch 100.8
+set crossing_strap_width 20.0
+set crossing_strap_pitch 67.2
 set strap_via_columns 2
 set macro_strap_width 2.0
 set macro_strap_pitch 10.0
@@ -91,8 +91,10 @@ set place_density 0.60
 # between the global and the detailed route, and from a miss that large the ECO stage gave up.
 set setup_margin 0.5
 
-# Clock tree, leaves no larger than Liberty's fanout limit
+# Clock tree, leaves no larger than Liberty's fanout limit and no wider than 80 um. A leaf that the tree builder
+# spread across a residual SRAM reached 155 ps of clock slew at the typical corner, over the 150 ps limit.
 set cts_cluster_size 8
+set cts_cluster_diameter 80
 
 # Build the trees and their roots from buffers of at most eight times drive. A sg13g2_buf_16 at the clock rate
 # draws 30 to 70 uA, more than a rail finger of its neighbours may carry at the electromigration limit. Trees of
