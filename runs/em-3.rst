@@ -25,10 +25,19 @@ the limit:
 
 Each trial was built with ``make THREADS=8 final-top`` in one build folder
 and judged with ``signoff run signoff/ics_top.toml -j 8 --only power,ir`` and
-``make check-em LEVEL=ics_top`` on its currents. With ``--only`` each
-partition counts with the power of its own last run (21.0 mW). Setup and hold
-are the flow's figures at final. Trials 1 to 8 used the partition of
-``25f5f22`` (67.2 um straps).
+``make check-em LEVEL=ics_top`` on its currents. Setup and hold are the flow's
+figures at final. Trials 1 to 8 used the partition of ``25f5f22`` (67.2 um
+straps).
+
+Note that trials 1 to 9 were judged without the partitions' current. The run
+prints "each ics_path counts with the 21.08 mW of its own run", but with
+``--only power,ir`` its script gives every partition 0 W (38 to 40 mW in
+all, against about 124 mW in a whole run). The whole sign-off of trial 9
+showed the difference: the partitions' current runs through the top's
+TopMetal2 crossings, and where they sag, the top's Metal1 rails carry current
+between neighbouring straps of one net. ``--only levels,power,ir`` counts the
+partitions (its levels item fails while the partition's own run does), and
+trials 10 to 12 were judged that way.
 
 ======  ==============================================================  =====  =======  ========  ========
 Trial   Change                                                          Items  Worst    Setup     Hold
@@ -49,6 +58,11 @@ base    ``25f5f22``                                                     19     1
 8       7, and the tree's sg13g2_buf_8 kept off each other's rails      not    not      stopped   stopped
                                                                         run    run
 9       8 with the partition at 33.6 um (``em-2.rst``)                  0      96.8%    +0.502    +0.102
+9 in    9, judged in its whole sign-off with the partitions' current    5      131.6%   +0.502    +0.102
+full
+10      9, with clock leaves of at most 80 um                           6      120.4%   +0.094    +0.103
+11      10, with TopMetal2 crossings of 16 um at 67.2 um a rail         1      103.9%   +0.154    +0.102
+12      10, with TopMetal2 crossings of 20 um at 67.2 um a rail         0      99.9%    +0.164    +0.103
 ======  ==============================================================  =====  =======  ========  ========
 
 Trial 1 took the worst cell from 67.7 uA to 45.5 uA and cleared the margins
@@ -78,14 +92,30 @@ was taken in, so it was not judged.
 
 Trial 9 is trial 8 built in full with the partition of ``em-2.rst``. Its
 detailed route was clean, its clock spread moved 12 of 166 tree
-sg13g2_buf_8, and the check passed at both levels::
+sg13g2_buf_8, and without the partitions' current the check passed at 96.8%
+(77.0% in the partition). Its whole sign-off, with the partitions' current,
+left five items over (worst 131.6% in the VSS pin of ``rebuffer1798`` at
+(1509.9, 653.9)), all in the east half of the middle column, which feeds the
+east partitions' crossings. It also failed the clock slew limit on two pins
+(155 ps at the typical corner, limit 150 ps) of a register leaf that the tree
+builder had spread across ``u_resid_ram1``, 200 um from end to end.
 
-    em: PASS, worst 96.8% of the allowed density (VSS Metal1 link)      (top)
-    em: PASS, worst 77.0% of the allowed density (VSS Metal1 link)      (partition)
+Trial 10 bounded the leaves to 80 um, which cleared the slew (59 ps at most)
+with a skew of 0.646 ns and the setup slack at +0.098 ns in sign-off, and left
+six items over (worst 120.4%). Trials 11 and 12 widened the TopMetal2
+crossings and brought them closer, which lowers the sag between straps and
+leaves the placement and routing of signals alone. At 20 um and 67.2 um a
+rail the crossings cover 60% of the die, inside the kit's TopMetal2 density
+window of 25% to 70% (at 10 um and 100.8 um they covered 20%, under its
+minimum). With the partition's feed points regenerated from that top::
 
-The top's worst item is a link in the VSS pin of ``rebuffer1798`` at
-(1509.9, 653.9), and the next are below 81%. The whole sign-off of the
-release commit gives the figures of record (``release-4.rst``).
+    em: PASS, worst 99.9% of the allowed density (VDD Metal1 link)      (top)
+    em: PASS, worst 76.5% of the allowed density (VSS Metal1 link)      (partition, trial 11 feed)
+
+The top's worst items, at 99.9% and 99.3%, are pin links beside the
+partitions' latency pads and in a row of correlator flip-flops at (1497.5,
+881.2). The margin is thin, and a whole sign-off of the release commit gives
+the figures of record (``release-4.rst``).
 
 Not checked
 -----------

@@ -45,3 +45,7 @@ em-3-8,ics_top,1ea0c5e+trial,route,,,,0,0,,,tree buf_8 kept off shared rails; de
 em-3-9,ics_top,6ea431d+trial,ir,0.502,0,0.102,0,0,,,trial 8 with the 33.6 um partition; EM PASS worst 96.8%; partition EM PASS 77.0%
 mutants-1,ics_top,ac581f4,mutants,,,,,,,,bench mutants and coverage only; 26 of 30 caught (15 of 20 in control); lines 99.1% and branches 97.8%; PASS with the empty pending row removed
 mutants-1,ics_path,ac581f4,mutants,,,,,,,,bench mutants and coverage only; 24 of 30 caught (16 of 20 in control); OPEN on its pending row
+em-3-9full,ics_top,8da4fbe+trial,signoff,0.098,0,0.098,0,0,,,whole sign-off of trial 9 with the partitions' current; EM 5 items worst 131.6% FAIL; clocks FAIL 155 ps slew on 2 pins
+em-3-10,ics_top,8da4fbe+trial,ir,0.094,0,0.103,0,0,,,clock leaves of at most 80 um; levels power ir with the partitions' current; EM 6 items worst 120.4% FAIL; skew 0.646 ns
+em-3-11,ics_top,8da4fbe+trial,ir,0.154,0,0.102,0,0,,,TopMetal2 crossings 16 um at 67.2 um; EM 1 item 103.9% FAIL; partition EM 76.5% PASS
+em-3-12,ics_top,4612ef0,ir,0.164,0,0.103,0,0,,,TopMetal2 crossings 20 um at 67.2 um; EM PASS worst 99.9%
