@@ -265,85 +265,64 @@ partition's VDD currents with every row set to 0       FAIL, none of its 81,066 
 Results
 -------
 
-The partition was checked at its strap pitch of 33.6 um a rail in run em-2
-(the run record Partition strap pitch and the top's TopMetal1 route), with
-sign-off's power and ir groups on the routed partition and the check on their
-currents. Its drop is fed at the 154 and 176 crossing points of the top
-routed around it, as in section Static drop. The top was checked on the whole
-sign-off run ``make signoff`` at commit ``3cb55a8`` in a clean clone, with the
-partition at 67.2 um, and fed at its ten taps. The partition draws 21.1 mW at
-the workload, or 17.6 mA a rail, and the top 122.4 mW, or 102 mA a rail.
-Percentages are of the allowed density at 1.25 times the workload's current.
+The figures are from the whole sign-off of release 1.0 (commit ``4612ef0``,
+``make signoff`` and ``make reports`` in a clean clone, ``runs/release-4.rst``).
+The partition is fed at 239 VDD and 242 VSS crossing points of the top routed
+around it, as in section Static drop, and the top at its ten taps, with each
+partition's current in the top's run. The partition draws 21.08 mW at the
+workload, or 17.6 mA a rail, and the top 124.84 mW with its partitions, or
+104 mA a rail. Percentages are of the allowed density at 1.25 times the
+workload's current.
 
 Partition:
 
 ===========================  ==========  ==========  ============================
 Item                         VDD         VSS         Worst place
 ===========================  ==========  ==========  ============================
-
-The one item over is a link inside the VDD pin of ``rebuffer1463``
-(sg13g2_buf_2), across the 0.26 um finger of the pin. The cell itself draws
-less than 1 nW. The 41 uA on the link is rail current, because the solver
-joins every node of a cell's pin through the cell's terminal, so part of the
-rail's current runs through the pin in its network. In the run at commit
-``3cb55a8``, fed over the crossings, the sum over every Metal1 row that
-crosses a point of a rail showed no rail carrying more than its largest rail
-row (48.2 uA on VDD and 55.1 uA on VSS), so the rails themselves stayed
-within 84.4%. That sum was not repeated on the release-3 run, whose largest
-rail rows carry 48.0 uA and 55.0 uA. The link is still judged by the width
-that carries it in the solver's network, as every other row is.
-=======
-IR drop                      0.076%      0.073%      against 0.4%
-Metal1 pin links             75.4%       77.0%       VSS at (529.62, 442.26)
-Metal1 rails                 72.3%       58.9%       VDD at (284.83, 438.48)
-Via1 to Via4 stacks          16.9%       17.3%       VSS at (616.80, 162.54)
-TopVia1                      4.8%        4.9%
-Metal4 SRAM pins             1.5%        2.6%
-Metal5 SRAM straps           1.7%        1.8%
-TopMetal1 straps             1.1%        1.0%
-verdict                      PASS                    worst 77.0%
+IR drop                      0.075%      0.072%      against 0.4%
+Metal1 pin links             75.4%       76.5%       VSS at (529.62, 442.26)
+Metal1 rails                 72.3%       58.8%       VDD at (284.83, 438.48)
+Via1 to Via4 stacks          17.0%       17.3%       VSS at (616.80, 162.54)
+TopVia1                      4.8%        5.0%
+Metal4 SRAM pins             1.6%        2.5%
+Metal5 SRAM straps           1.7%        1.7%
+TopMetal1 straps             0.7%        0.8%
+verdict                      PASS                    worst 76.5%
 ===========================  ==========  ==========  ============================
-
-The worst item is a link inside the VSS pin of ``_17212_`` (sg13g2_a22oi_1),
-across the 0.26 um finger of the pin, at 29.7 uA. As in the top's rows below,
-this is rail current that the solver runs through the pin, because it joins
-every node of a cell's pin through the cell's terminal. The worst rail
-segment carries 47.1 uA on VDD. At 67.2 um a rail the same check gave 106.9%
-on a pin link and 84.4% on a rail (``make signoff`` at ``3cb55a8``), because
-a rail then collected up to 33.6 um of cells on each side of a stack instead
-of 16.8 um.
 
 Top:
 
 ===========================  ==========  ==========  ============================
 Item                         VDD         VSS         Worst place
 ===========================  ==========  ==========  ============================
-IR drop                      0.70%       0.76%       against 1.2%
-Metal1 pin links             142.5%      144.5%      VSS at (25.26, 820.68)
-Metal1 rails                 91.3%       106.5%      VSS at (836.57, 805.14)
-Via1 to Via4 stacks          42.5%       48.0%       VSS at (2382.24, 827.82)
-Metal4 SRAM pins             18.0%       15.9%
-Metal5 SRAM straps           20.9%       27.2%       VSS at (855.54, 493.40)
-TopVia1                      12.8%       16.4%
-TopMetal1 straps and pins    64.4%       54.9%       VDD at (2047.18, 1562.02)
-TopVia2                      30.5%       22.3%       VDD at (2048.16, 1557.12)
-TopMetal2 taps and bus       35.2%       36.4%       VSS at (1806.84, 1604.12)
-verdict                      FAIL                    19 items over
+IR drop                      0.579%      0.789%      against 1.2%
+Metal1 pin links             99.9%       99.3%       VDD at (1187.33, 884.52)
+Metal1 rails                 72.1%       93.7%       VSS at (1598.05, 11.34)
+Via1 to Via4 stacks          23.9%       26.8%       VSS at (2384.84, 11.34)
+Metal4 SRAM pins             15.3%       23.7%
+Metal5 SRAM straps           9.4%        11.6%
+TopVia1                      10.2%       10.9%
+TopMetal1 straps and pins    45.9%       41.8%       VDD at (2039.98, 1562.02)
+TopVia2                      22.5%       19.4%       VDD at (2040.96, 1557.12)
+TopMetal2                    35.9%       37.3%       VSS at (2288.66, 1604.12)
+verdict                      PASS                    worst 99.9%
 ===========================  ==========  ==========  ============================
 
-All 19 items over lie on Metal1 in the top's own rows. Eighteen are links
-inside cell pins, nine on each net, and the worst is the VSS pin of
-``input6070`` (sg13g2_buf_1) in the west margin at 53.6 uA. As in the
-partition, this is rail current that the solver runs through the pin. The
-other item is a VSS rail segment at 106.5%, which carries 69.5 uA on the
-0.44 um rail beside the clock buffer ``clkbuf_leaf_22_clock_tap_register8469``
-in the middle column. It is the only rail of either level over its
-allowance.
-
-The TopMetal1 and TopVia2 figures are set where the north bus feeds the
-partitions. The worst TopMetal1 row is a link inside the pin of ``u_path_10``
-just below the bus, at 5.7 mA on the 4 um strap, and the worst TopVia2 is the
-16-cut array that joins that strap to the bus, at 7.2 mA.
+The worst items of both levels are links inside cell pins, across the
+0.25 to 0.26 um finger of the pin. The cells themselves draw little (the
+top's worst, ``fanout7181``, is a sg13g2_buf_1). The current on such a link
+is rail current, because the solver joins every node of a cell's pin through
+the cell's terminal, so part of the rail's current runs through the pin in its
+network. The link is still judged by the width that carries it in the
+solver's network, as every other row is, so about 38.5 uA of solved current
+is the most that a rail may carry where it passes through a pin. The top's
+worst items lie beside the partitions' latency pads in the middle of the die
+and in a row of correlator flip-flops at (1497.5, 881.2), both at 99.3 to
+99.9%, so the top passes with almost no margin. How the top got there is in
+``runs/em-3.rst``: trees and roots of at most eight times drive, tree buffers
+kept off each other's rails, strap pairs over the margins, straps at the
+column ends, column straps at 33.6 um, no logic in the rows between the
+partitions and the die edge, and TopMetal2 crossings of 20 um at 67.2 um.
 
 Static drop of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,29 +335,28 @@ top's voltage at the TopVia2 arrays over the copy. The report adds the top's
 worst drop anywhere on the die, which is at least its drop at any of those
 arrays, so the sum bounds the drop of every cell in a partition. The top's
 own cells see only the top's share. The figures below are from the same
-release-3 runs:
+release 1.0 runs:
 
 =====================  ==========  ==================  ==================
 Level                  Power       VDD                 VSS
 =====================  ==========  ==================  ==================
-partition              21.03 mW    1.515 mV, 0.126%    1.724 mV, 0.144%
-top                    122.40 mW   8.452 mV, 0.704%    9.163 mV, 0.764%
-sum                                9.967 mV, 0.831%    10.887 mV, 0.907%
-sum at 1.25 times                  12.459 mV, 1.038%   13.609 mV, 1.134%
+partition              21.08 mW    0.900 mV, 0.075%    0.868 mV, 0.072%
+top                    124.84 mW   6.950 mV, 0.579%    9.470 mV, 0.789%
+sum                                7.850 mV, 0.654%    10.338 mV, 0.861%
+sum at 1.25 times                  9.812 mV, 0.818%    12.922 mV, 1.077%
 limit                              24.0 mV, 2%         24.0 mV, 2%
 =====================  ==========  ==================  ==================
 
-Both rails pass, VSS with 0.87% of the supply to spare. The partition's
+Both rails pass, VSS with 0.92% of the supply to spare. The partition's
 worst drops lie at its west edge in the correlator on VDD (13.49, 196.07) and
-at its east edge in the filter on VSS (722.82, 162.84). The top's worst lie on
-both rails at the clock trunk buffer ``clock_trunk8654`` (sg13g2_buf_16) in
-the south margin under u_path_01 (513.36, 8.07), the row farthest from the
-north taps.
+in the filter on VSS (573.54, 162.24). The top's worst lie in the south rows
+under u_path_11, the rows farthest from the north taps, at a clock tree
+buffer on VDD (1880.12, 14.67) and a repair buffer on VSS (1992.44, 11.13).
 
 .. image:: images/ics_top_ir_drop.png
    :alt: Static drop of the top at the workload, VDD and VSS
 
-The map is the top's worst drop in each 10 um square from the release-3 run,
+The map is the top's worst drop in each 10 um square from the release 1.0 run,
 drawn by ``make report-ir IR_MAP_PNG=doc/images/ics_top_ir_drop.png``. The
 partitions and SRAMs are outlined and left empty, since the top's run sees
 each only at its supply pins.
@@ -388,19 +366,14 @@ Open items
 
 * n and Ea of Black's equation are assumed (n = 2, Ea = 0.9 eV). The foundry's
   figures are needed, and the derating stays open until they are in.
-* The partition passes at 77.0% with its straps at 33.6 um a rail, on the
-  run of its power and ir groups alone (run em-2). A whole sign-off of both
-  levels at this pitch has not been run yet.
-* The top fails on 18 Metal1 pin links, up to 144.5%, and on one VSS rail
-  segment at 106.5% in the middle column. A denser grid lowered most rows but
-  not the worst, which lie at single clock buffers (sg13g2_buf_16 and
-  sg13g2_inv_16) that draw 40 to 67 uA each at the workload. A link of a
-  0.26 um pin finger may carry 38.5 uA, so these rows depend on the clock
-  tree more than on the strap pitch (``runs/em-1.rst``).
+* The top passes at 99.9%. Any change to its clock tree or placement must be
+  judged again with the partitions' current in the run (``signoff run ...
+  --only levels,power,ir``); without the levels group the partitions count
+  with no power.
 * The top's run sees a partition only through its TopMetal1 pins. The
-  partition's own run is fed as u_path_01 is, so the north copies' feed, which
-  adds the bus, is not judged on its own.
+  partition's own run is fed as the copy with the fewest TopVia2 cuts is, so
+  the other copies' feed is not judged on its own.
 * The workload's power is taken at the typical corner, where sign-off
-  computes it. Leakage is 3.4 uW of the partition's 21.03 mW there, and the
+  computes it. Leakage is 3.4 uW of the partition's 21.08 mW there, and the
   kit's 125 C Liberty at 1.35 V leaks about eight times as much, so the hot
   junction adds about 0.1% to the current.
