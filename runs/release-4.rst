@@ -13,8 +13,9 @@ Release 1.0 was built from commit ``4612ef0`` in a clean clone, with
 ``--record`` wrote the run's figures to ``runs/signoff.csv``, which is
 committed after this run. The commits after ``4612ef0`` change only
 documents, records and generated tables, so every stage of a build of the
-release commit has the same inputs. The two ``--release`` runs were made at
-the release commit on this build, and are recorded under Release bars below.
+release commit ``6897c96`` has the same inputs. The two ``--release`` runs and
+a second ``make handoff`` were made at ``6897c96`` on this build, which
+rebuilt nothing, and are recorded below.
 
 Sign-off
 --------
@@ -97,15 +98,39 @@ The whole tables are in ``build/reports/em_ics_top.rpt`` and
 Hand-off
 --------
 
-``make handoff`` wrote both levels' views and ``build/handoff/MANIFEST``,
-and ``make handoff-check`` timed each level in a plain timing session from
-the hand-off files with the stand-alone SDC and with the project's own. The
-results are under Hand-off check below.
+``make handoff`` wrote both levels' views and ``build/handoff/MANIFEST``.
+``make handoff-check`` timed each level in a plain timing session from the
+hand-off netlist, SPEF and Liberty, once with the stand-alone SDC and once
+with the project's own, in both modes at the slow and fast corners::
+
+    PASS: ics_top, largest difference 2.2 ps (at most 5 ps)
+    PASS: ics_path, largest difference 1.0 ps (at most 5 ps)
+
+Run again at the release commit ``6897c96`` on the same build, ``make
+handoff`` rebuilt nothing, and the manifest names that commit with the same
+checksums as before, for example::
+
+    2e42f9e2c420437e95eeb3af4b3b3d133552167d25688aac2348214c667ae82c    56886058  ics_top.gds    6897c96
+    68e6bc01cd6b73fbdee4c0934ec77595b0f05cb84ab039d60746081facc91c76     3372300  ics_top.v      6897c96
+    fc44e34cae3741f58b0069ce3fb0666555cf144c11fcc937d57ff7e38439bf78       93764  ics_path.lef   6897c96
 
 Release bars
 ------------
 
-Not yet run at the time of writing; see the end of this record.
+At the release commit ``6897c96``, on the same build, ``signoff run
+signoff/ics_path.toml --release`` and then the same for ics_top::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL ics_path (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL ics_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+The release bar allows no open item, so the partition's mutants, pending in
+the sign-off run, fail it, and the top's level check follows. Every recorded
+figure of both levels was within 2% of ``runs/signoff.csv``. Release 1.0 is
+therefore not signed off.
 
 Not checked
 -----------
@@ -113,3 +138,10 @@ Not checked
 The stricter antenna deck and metal density were not run (TopMetal2 covers
 60% of the die by construction, inside the kit's window). The typical corner
 of the hand-off views was not compared against the project's SDC.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of the release commit ``6897c96``, with an
+empty environment but PATH, PDK_ROOT and FLOW_HOME, ended with
+``ci: all checks passed`` in 6 minutes 13 seconds.
