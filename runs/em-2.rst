@@ -113,9 +113,8 @@ final  ``ae32481``, both levels to GDS                  0         0        +0.73
 =====  ===============================================  ========  =======  ===================
 
 A cut of TopMetal1 capacity left vertical overflow at the SRAMs' pin edges,
-where the stage would have stopped. In T
-the global route counted more TopMetal1 capacity, but detailed routing left
-146 TopMetal1 shorts. R pushed other paths late. Q closed timing too, but
+where the stage would have stopped. In T the global route counted more
+TopMetal1 capacity, but detailed routing left 146 TopMetal1 shorts. R pushed other paths late. Q closed timing too, but
 replaces the whole ECO with a command that OpenROAD lacks, so L was taken.
 K, A, T, R, Q and L ran in scratch folders on databases of D and F1.
 
@@ -156,16 +155,49 @@ and sign-off at the top::
     PASS  routing      6 of 6 items passed, 121 s
     PASS  slack        45 of 45 items passed, 147 s
 
+Whole sign-off
+--------------
+
+``make THREADS=4 signoff`` was then run on the same build. It rebuilt
+nothing. Every timing, layout and deck check of both levels passed, drc, lvs
+and antenna included, and so did the project's flat timing, clock, scan
+shift, four-state and floorplan checks:
+
+===========================  ==========================  ==========================
+Figure                       Partition                   Top
+===========================  ==========================  ==========================
+setup, hold (sign-off)       +0.964, +0.096 ns           +0.734, +0.097 ns
+flat timing, setup and hold  n/a                         +0.733 ns, +0.056 ns (fast)
+clock insertion and skew     n/a                         2.428 ns, 0.615 ns
+static drop, VDD and VSS     0.076%, 0.073%              0.635%, 0.688%
+power at the workload        21.08 mW                    122.2 mW
+electromigration check       PASS, 77.0%                 FAIL, 31 items, 182.6%
+verdict                      FAIL on record              FAIL on levels and record
+===========================  ==========================  ==========================
+
+Both verdicts fail only on the record, which still holds the setup slack of
+the 67.2 um layouts (1.163 ns for the partition and 0.588 ns for the top),
+and on levels, which follows the partition's verdict. The mutant bar stays
+open at both levels. The record was not rewritten, since it is written from a
+release run in a clean clone.
+
+The top's own electromigration check, on its grid of then, is worse than at
+``3cb55a8`` (19 items, 144.5%). All 31 items lie on Metal1 in the top's lowest full-width rows
+(y 7 to 12 um), between x 1485 and 1670 um, at input buffers and
+``u_refcorr`` window registers placed under the middle column's east end and
+u_path_11. Those
+rows are fed only where they meet the middle column, as trial A of
+``em-1.rst`` found. The top's grid and placement were not changed here.
+
 Not checked
 -----------
 
-The whole sign-off of either level was not run at the new pitch, so the
-decks, antennas, the bench on the netlists, the levels check and the record
-are not judged. The top's electromigration and drop were not run again: its
-grid did not change, but its TopMetal2 straps now land on 22 TopMetal1 pins
-a rail of each partition. The project's flat timing, clock, scan and floorplan checks
-were not run. The top still routes with little room: its global route puts
-136% of what detailed routing can fill on the tightest area, and 3.0% of the
-die above 100%, so a new netlist or placement can again need many rounds of
-detailed routing. The partition's setup fell from +1.163 to +0.964 ns at the
-denser pitch. No check was added, so none had to be shown failing.
+No clean-clone build was made. Only one netlist of each level was routed
+with the fix, so how often the top needs many rounds of detailed routing was
+not measured: its global route still puts 136% of what detailed routing can
+fill on the tightest area, and 3.0% of the die above 100%. The partition's
+setup fell from +1.163 to +0.964 ns at the denser pitch, and its cause was
+not looked into. No check was added, so none had to be shown failing.
+
+The top's grid was reworked afterwards (``em-3.rst``), and release 1.0 passes
+the check at both levels (``release-4.rst``).
