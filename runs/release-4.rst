@@ -92,8 +92,17 @@ times the workload current::
     em ics_path:
       Metal1       0.1853 mA/um   75.4%   76.5%  VSS link (529.62, 442.26) in _17212_ (sg13g2_a22oi_1), 29.5 uA on 0.26 um
 
-The whole tables are in ``build/reports/em_ics_top.rpt`` and
-``em_ics_path.rpt`` of the build. The top's worst item has 0.1% of margin.
+The top's worst item has 0.1% of margin.
+
+The report files that ``make reports`` wrote in the build's
+``build/reports/`` are copied unchanged into ``runs/release-4/``: the
+electromigration tables of both levels by layer and supply
+(``em_ics_top.rpt``, ``em_ics_path.rpt``), the drop of both levels
+(``ir_drop.rpt``), the clock insertion and skew from the clk port with the
+trunk's width and spacing read from the routed top (``clock.rpt``), the
+bench's bist and bist_fault runs on the routed netlists (``bist.rpt``), the
+scan shift through the eleven chains at 25 MHz with their lengths
+(``scan_shift.rpt``), and the summary (``summary.txt``).
 
 Hand-off
 --------

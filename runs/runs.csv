@@ -51,3 +51,5 @@ em-3-11,ics_top,8da4fbe+trial,ir,0.154,0,0.102,0,0,,,TopMetal2 crossings 16 um a
 em-3-12,ics_top,4612ef0,ir,0.164,0,0.103,0,0,,,TopMetal2 crossings 20 um at 67.2 um; EM PASS worst 99.9%
 em-2-signoff,ics_path,ae32481,signoff,0.964,0,0.096,0,0,262128,14345,make signoff on the em-2 build; FAIL on record alone (setup recorded as 1.163) with mutants open; drc lvs antenna pass; IR 0.076%; EM 77.0% PASS
 em-2-signoff,ics_top,ae32481,signoff,0.734,0,0.097,0,0,405691,24511,make signoff on the em-2 build; FAIL on levels and record (setup recorded as 0.588) with mutants open; flat +0.733 setup +0.056 hold; IR 0.69%; EM FAIL 182.6% (31 items) in the lowest full-width rows
+release-4,ics_path,4612ef0,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff reports handoff; OPEN (28 passed; mutants open 24 of 30); EM 76.5% PASS; IR 0.075%
+release-4,ics_top,4612ef0,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; make signoff reports handoff; OPEN (29 passed; levels open); EM 99.9% PASS; IR 0.789%; both levels 1.077% at 1.25x; --release at 6897c96 FAIL on mutants and levels alone
