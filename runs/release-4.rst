@@ -95,7 +95,9 @@ times the workload current::
 The top's worst item has 0.1% of margin.
 
 The report files that ``make reports`` wrote in the build's
-``build/reports/`` are copied unchanged into ``runs/release-4/``: the
+``build/reports/`` are copied into ``runs/release-4/``, unchanged but for
+the command line at the head of the scan report, which names the simulator
+(``tools/README.rst`` does): the
 electromigration tables of both levels by layer and supply
 (``em_ics_top.rpt``, ``em_ics_path.rpt``), the drop of both levels
 (``ir_drop.rpt``), the clock insertion and skew from the clk port with the
