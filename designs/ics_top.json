@@ -71,6 +71,7 @@
   "bench": {
     "top": "ics_top_tb",
     "files": [
+      "tb/monitors/ics_monitor_pkg.sv",
       "tb/monitors/ics_apb_response_monitor.sv",
       "tb/ics_top_tb.sv"
     ],
