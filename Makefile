@@ -121,6 +121,16 @@ bench-monitors:
 		|| { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
 	python3 tb/run_bench.py $(BENCH_DIR)/obj/bench designs/ics_top.json $(BENCH_DIR)/runs
 
+# The partition's own bench, on every run of the partition's sign-off
+PATH_BENCH_DIR := $(BUILD)/path-bench
+.PHONY: bench-path
+bench-path:
+	@mkdir -p $(PATH_BENCH_DIR)
+	$(VERILATOR_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ics_path_tb \
+		-f tb/ics_path_tb.f --Mdir $(PATH_BENCH_DIR)/obj -o bench > $(PATH_BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(PATH_BENCH_DIR)/build.log; exit 1; }
+	python3 tb/run_bench.py $(PATH_BENCH_DIR)/obj/bench designs/ics_path.json $(PATH_BENCH_DIR)/runs
+
 # Sign-off groups that CI runs on each level
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants,coverage
 .PHONY: signoff-ci-top signoff-ci-path signoff-early-path signoff-early-top
@@ -138,7 +148,7 @@ signoff-early-top: $(TOP_DIR)/3_place.def
 
 # Continuous integration: bench, placement of both levels, equivalence, early sign-off and the floorplan check
 .PHONY: ci
-ci: model-check bench-monitors signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
+ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
 	@echo "ci: all checks passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.

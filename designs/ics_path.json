@@ -30,59 +30,26 @@
     "sync": false
   },
   "bench": {
-    "top": "ics_top_tb",
+    "top": "ics_path_tb",
     "files": [
-      "rtl/ics_apb_access_bus.v",
-      "rtl/ics_apb_access_sample.v",
-      "rtl/ics_apb_bridge.v",
-      "rtl/ics_apb_settings_bus.v",
-      "rtl/ics_apb_settings_sample.v",
-      "rtl/ics_apb_slave.v",
-      "rtl/ics_bist_control.v",
-      "rtl/ics_coef_loader.v",
-      "rtl/ics_crossbar.v",
-      "rtl/ics_frame_control.v",
-      "rtl/ics_init_sweep.v",
-      "rtl/ics_receive_pipe.v",
-      "rtl/ics_ref_correlator.v",
-      "rtl/ics_reset_sync.v",
-      "rtl/ics_sample_registers.v",
-      "rtl/ics_solve_control.v",
-      "rtl/ics_solver.v",
-      "rtl/ics_solver_collect.v",
-      "rtl/ics_solver_diagonal.v",
-      "rtl/ics_solver_leader.v",
-      "rtl/ics_solver_update.v",
-      "rtl/ics_solver_writeback.v",
-      "rtl/ics_sram_256x32_2p.v",
-      "rtl/ics_sram_64x64.v",
-      "rtl/ics_sync.v",
-      "rtl/ics_top.v",
-      "rtl/ics_transmit_pipe.v",
-      "tb/monitors/ics_apb_response_monitor.sv",
-      "tb/ics_top_tb.sv"
+      "tb/monitors/ics_monitor_pkg.sv",
+      "tb/monitors/ics_path_port_monitor.sv",
+      "tb/ics_path_tb.sv"
     ],
     "inc": [
       "rtl"
     ],
-    "data": [
-      "tests/cases"
-    ],
     "seconds": 40,
-    "instance": "dut.u_path_00",
     "plusargs": [
       "+test=workload",
-      "+test=converge",
-      "+test=delay_edges",
-      "+test=delay_split",
-      "+test=strobe_errors",
-      "+test=adapt_toggle",
-      "+test=quiet_burst",
-      "+test=hold_change",
-      "+test=resets",
-      "+test=apb_map",
-      "+test=bist",
-      "+test=bist_fault +stuck_sram=u_path_00"
+      "+test=delay_edges +seed=2",
+      "+test=delay_change +seed=3",
+      "+test=strobe_errors +seed=4",
+      "+test=adapt_toggle +seed=5",
+      "+test=full_scale +seed=6",
+      "+test=resets +seed=7",
+      "+test=bist +seed=8",
+      "+test=bist +seed=9 +stuck_sram=dut.u_delay_ram"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,13 +10,6 @@ gds = "build/ics_path/final.gds"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 
-# The top's memories, needed only because the partition is tested inside the top's bench
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ics_path.func.sdc"]
