@@ -481,6 +481,36 @@ scan_en, test_mode, scan_in[1:0]   in
 scan_out[1:0]                      out
 =================================  ===  ==========================================================
 
+The cycle timing of the snapshot and of BIST at the partition ports is
+counted in cycles of clk. Cycle 0 is the cycle in which frame_slot of sample 0
+of a block is high, or the cycle in which bist_start is high. An address on
+corr_addr in cycle c is answered on corr_data in cycle c + 2.
+
+=====================  ===============================================================
+Cycle                  Event
+=====================  ===============================================================
+0 to 6                 corr_addr reads the snapshot of the block before
+7 to 11                the snapshot is shifted in, and corr_data is not specified
+from 12                corr_addr reads the new snapshot
+13                     corr_valid takes its value for the block that ended
+2 after bist_start     bist_done and bist_fail fall
+2,569 after            bist_done rises, and bist_fail is 1 exactly when the delay-line
+bist_start             SRAM has a faulty cell
+=====================  ===============================================================
+
+A block cut by frame_restart leaves in its snapshot the sums of its samples
+before the restart, with corr_valid 0. Where the restart comes sooner or later
+than six cycles after the frame_slot before it, or within 24 cycles of the
+frame_slot of the sample 0 before it, corr_valid is not specified until
+cycle 25 and is 0 from then on, and corr_data is not specified until the next
+snapshot. After a frame_slot that comes sooner than six cycles after the
+one before, est_, dly_ and dly_valid of that sample and of the one after it
+are not specified, and neither is what they add to the correlation sums.
+After any other strobe error the restart sample and the one after it keep
+the estimates that were read and computed two slots before them (section
+Delay line), and a late frame_slot launches its estimate in its own cycle. rst_n clears the active coefficient set, the snapshot,
+corr_valid, bist_done and bist_fail.
+
 DFT and BIST
 ------------
 
