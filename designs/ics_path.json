@@ -49,7 +49,7 @@
       "+test=full_scale +seed=6",
       "+test=resets +seed=7",
       "+test=bist +seed=8",
-      "+test=bist +seed=9 +stuck_sram=dut.u_delay_ram"
+      "+test=bist +seed=9 +stuck_sram=u_delay_ram.u_macro"
     ],
     "timescale": "1ns/1ps"
   },
