@@ -141,8 +141,9 @@ strobe the next strobe of that kind is accepted at any distance and checked
 from then on. An early rx strobe is accepted and starts the new block. The
 cancelled values of that sample and of the one after it are not specified,
 because the estimate pipeline, which works two samples ahead, is cut short.
-Their out_strobe timing is as for any sample. The receive stream is processed during a restart: out* still
-follow every accepted rx strobe with latency 3.
+Their out_strobe timing is as for any sample. The receive stream is
+processed during a restart: out* still follow every accepted rx strobe with
+latency 3.
 
 Resets
 ------

@@ -140,7 +140,10 @@ the same cycle as the rx strobe counts as earlier). Then tap k of sample n is
 
 Samples are numbered from any origin; only differences matter. No start-up
 index is used, so a transmit stream that starts later than the receive stream
-gives the same pairing as one that started first.
+gives the same pairing as one that started first. The rule holds while
+both streams are regular. The partition reads tap 0 two slots ahead
+(section Delay line), so around a strobe error the samples follow section
+Partition ports instead.
 
 Delay line
 ~~~~~~~~~~
@@ -508,8 +511,9 @@ one before, est_, dly_ and dly_valid of that sample and of the one after it
 are not specified, and neither is what they add to the correlation sums.
 After any other strobe error the restart sample and the one after it keep
 the estimates that were read and computed two slots before them (section
-Delay line), and a late frame_slot launches its estimate in its own cycle. rst_n clears the active coefficient set, the snapshot,
-corr_valid, bist_done and bist_fail.
+Delay line), and a late frame_slot launches its estimate in its own cycle.
+rst_n clears the active coefficient set, the snapshot, corr_valid, bist_done
+and bist_fail.
 
 DFT and BIST
 ------------
