@@ -1,0 +1,80 @@
+Top supply current with the partition's own workload
+====================================================
+
+Since the partition has its own testbench, its power comes from that bench's
+workload run: 22.95 mW a partition, against 21.08 mW from the partition's
+share of the top's workload before. The whole sign-off of commit ``a5a2d44``
+(``release-5.rst``) left the layout of both levels as in release 1.0, and the
+top's electromigration check then failed on one item::
+
+    em: FAIL, 1 items of VSS over, worst 100.6% of the allowed density (VSS Metal1 link)
+      VSS  Metal1  link  100.6%  0.23 um  0.0350 mA  (1497.53, 881.24) in u_refcorr.g_word\[15\]$_DFF_PP0_
+      VDD  Metal1  link  100.0%  0.26 um  0.0385 mA  (1187.33, 884.52) in fanout7181 (sg13g2_buf_1)
+
+Both are the items of release 1.0 (99.3% and 99.9% there), a row of
+correlator flip-flops and the rail beside the partitions' latency pads. The
+south partitions draw their current from the north taps through the middle
+column's TopMetal1 straps, and the top's Metal1 rails carry some of it
+between neighbouring straps of one net. More partition current raised both
+items by about 1%.
+
+Trials
+------
+
+Each trial is a copy of the clean clone of ``a5a2d44`` with one change to the
+top, built with ``make final-top THREADS=8`` and judged with ``signoff run
+signoff/ics_top.toml --only levels,power,ir`` and ``make check-em
+LEVEL=ics_top`` on that run, with the partition's run of ``release-5.rst``
+(22.95 mW). Setup is the flow's figure at its final stage, which read
++0.164 ns for the base where sign-off read +0.175 ns.
+
+=====  ===========================================================  =====  =======  ====================
+Trial  Change to the top                                            Items  Worst    Setup at final
+=====  ===========================================================  =====  =======  ====================
+base   ``a5a2d44``                                                  1      100.6%   +0.164 ns
+A      middle-column straps at 26.88 um a rail, not 33.6 um         not    not      stopped at global
+                                                                    run    run      route, -0.484 ns
+B      middle-column straps at 30.24 um a rail                      not    not      stopped at global
+                                                                    run    run      route, overflow
+C      TopMetal2 crossings of 22 um, not 20 um, at 67.2 um          0      100.0%   -0.107 ns
+D      C, and nets over 300 um buffered at placement                3      104.3%   +0.514 ns
+E      C, and nets over 500 um buffered at placement                1      112.4%   +0.520 ns
+F      E, and each tree sg13g2_buf_8 centred on a strap             3      128.6%   +0.539 ns
+G      F with crossings of 20 um                                    3      130.6%   +0.441 ns
+=====  ===========================================================  =====  =======  ====================
+
+Denser middle-column straps (A and B) take TopMetal1 tracks and stack cuts
+from the signals. Global routing then left 70 setup misses of up to 0.484 ns
+(A) and 65 overflowing cells with a miss of 1.588 ns (B), and the flow
+stopped both there.
+
+Wider crossings (C) leave placement and global routing alone and lower the
+sag between straps, which brought the worst item to the limit (100.0%). The
+detailed route came out slightly different, and its worst path, from an SRAM
+capture flop of the residual memory to the solver, lost 0.55 ns against the
+global route, as in the base. The two ECO rounds recovered it in the base but
+not in C (-0.107 ns).
+
+That flop drives about 500 um of wire. Buffering long nets at placement (D,
+E) kept the same path within 0.1 ns of its global-route slack and left the
+top with +0.52 ns of setup at final. The placement changed with it, and new
+items appeared: in E a single link at (1344.29, 759.78) carries 41.7 uA
+into a node of a Metal1 rail below a tree buffer, while the cells around it
+draw about 100 uW in all. Its cause was not found. Centring every tree
+sg13g2_buf_8 on a strap (F, G), so that each draws on one net straight from
+the stack and divides its current on the other, raised that item to 128.6%.
+
+Outcome
+-------
+
+No trial met both the electromigration limit and setup. The release layout
+is kept, and its top item (100.6%) stays open in ``signoff/pending``. The
+long-net buffering of D and E is the most useful result for timing, and the
+next attempt at this item should start from it with the cause of the new
+item in E understood.
+
+Not checked
+-----------
+
+The trials were judged on the groups above only. Their timing at sign-off,
+hold beyond the flow's own figures, the decks and the drop were not run.
