@@ -41,6 +41,10 @@ D      C, and nets over 300 um buffered at placement                3      104.3
 E      C, and nets over 500 um buffered at placement                1      112.4%   +0.520 ns
 F      E, and each tree sg13g2_buf_8 centred on a strap             3      128.6%   +0.539 ns
 G      F with crossings of 20 um                                    3      130.6%   +0.441 ns
+H      E with crossings of 15 um at 50.4 um                         1      112.2%   +0.659 ns
+I      E with crossings of 12 um at 40.32 um                        1      112.7%   +0.521 ns
+J      E, and each tree sg13g2_buf_8 centred on a VSS strap         1      120.4%   +0.506 ns
+K      J with crossings of 20 um                                    1      119.1%   +0.531 ns
 =====  ===========================================================  =====  =======  ====================
 
 Denser middle-column straps (A and B) take TopMetal1 tracks and stack cuts
@@ -57,21 +61,32 @@ not in C (-0.107 ns).
 
 That flop drives about 500 um of wire. Buffering long nets at placement (D,
 E) kept the same path within 0.1 ns of its global-route slack and left the
-top with +0.52 ns of setup at final. The placement changed with it, and new
-items appeared: in E a single link at (1344.29, 759.78) carries 41.7 uA
-into a node of a Metal1 rail below a tree buffer, while the cells around it
-draw about 100 uW in all. Its cause was not found. Centring every tree
-sg13g2_buf_8 on a strap (F, G), so that each draws on one net straight from
-the stack and divides its current on the other, raised that item to 128.6%.
+top with +0.52 ns of setup at final. The placement changed with it, and with
+it the place of the worst item. In E a single link at (1344.29, 759.78)
+carries 41.7 uA, and every other item is at 81.4% or less.
+
+Denser crossings (H, I) left that item where it was (112.2% and 112.7%), so
+it does not come from sag between straps. It sits in the VSS finger of a
+sg13g2_buf_1 between two scan flip-flops on the same rail, and a tree
+sg13g2_buf_8 stands in the row above. The solver joins the nodes of each
+cell's pin through the cell's terminal, so a 16.8 um flip-flop bridges its
+length of rail, and the rail's current leaves one bridge and enters the next
+through the narrow finger between them. Centring the tree buffers on a strap
+of either net (F, G) made it worse. Centring them on a VSS strap (J, K)
+cleared that place, and the funnel then formed at a chain of correlator
+flip-flops at (1571.81, 805.14), 119.1% in K with the next item at 93.0%.
 
 Outcome
 -------
 
 No trial met both the electromigration limit and setup. The release layout
 is kept, and its top item (100.6%) stays open in ``signoff/pending``. The
-long-net buffering of D and E is the most useful result for timing, and the
-next attempt at this item should start from it with the cause of the new
-item in E understood.
+long-net buffering of D to K is the most useful result for timing (about
++0.5 ns of setup at final against +0.16 ns), and brings every item but one to
+93% or less. The next attempt should start from K and keep rows of wide
+flip-flops from funnelling a rail's current through one finger, for example
+by a strap stack within each such chain, and should compare the solved
+current of a finger with that of a rail model without the terminal bridges.
 
 Not checked
 -----------
