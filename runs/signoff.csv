@@ -1,6 +1,4 @@
 name,figure,value
-ics_path,bench_cycles_per_sample,6
-ics_path,bench_latency_cycles,3
 ics_path,cell_area_um2,262128
 ics_path,core_area_um2,548014
 ics_path,die_area_um2,561421
@@ -8,7 +6,7 @@ ics_path,excepted_endpoints,0
 ics_path,exceptions,4
 ics_path,hold_slack_ns,0.095555
 ics_path,period_ns,7.233
-ics_path,power_mw,21.0751
+ics_path,power_mw,22.948
 ics_path,setup_slack_ns,0.963721
 ics_path,synth_cells,11847
 ics_path,timed_endpoints,14634
@@ -23,7 +21,7 @@ ics_top,exceptions,19
 ics_top,hold_slack_ns,0.092606
 ics_top,max_delays_ns,27.233
 ics_top,period_ns,7.233
-ics_top,power_mw,124.844
+ics_top,power_mw,132.335
 ics_top,setup_slack_ns,0.175189
 ics_top,synth_cells,17757
 ics_top,timed_endpoints,21898
