@@ -265,29 +265,29 @@ partition's VDD currents with every row set to 0       FAIL, none of its 81,066 
 Results
 -------
 
-The figures are from the whole sign-off of release 1.0 (commit ``4612ef0``,
-``make signoff`` and ``make reports`` in a clean clone, ``runs/release-4.rst``).
-The partition is fed at 239 VDD and 242 VSS crossing points of the top routed
-around it, as in section Static drop, and the top at its ten taps, with each
-partition's current in the top's run. The partition draws 21.08 mW at the
-workload, or 17.6 mA a rail, and the top 124.84 mW with its partitions, or
-104 mA a rail. Percentages are of the allowed density at 1.25 times the
-workload's current.
+The figures are from the whole sign-off of commit ``a5a2d44`` (``make
+signoff`` and ``make reports`` in a clean clone, ``runs/release-5.rst``),
+whose layout is that of release 1.0. The partition is fed at 239 VDD and 242
+VSS crossing points of the top routed around it, as in section Static drop,
+and the top at its ten taps, with each partition's current in the top's run.
+The partition draws 22.95 mW in the workload run of its own testbench, or
+19.1 mA a rail, and the top 132.34 mW with its partitions, or 110 mA a rail.
+Percentages are of the allowed density at 1.25 times the workload's current.
 
 Partition:
 
 ===========================  ==========  ==========  ============================
 Item                         VDD         VSS         Worst place
 ===========================  ==========  ==========  ============================
-IR drop                      0.075%      0.072%      against 0.4%
-Metal1 pin links             75.4%       76.5%       VSS at (529.62, 442.26)
-Metal1 rails                 72.3%       58.8%       VDD at (284.83, 438.48)
-Via1 to Via4 stacks          17.0%       17.3%       VSS at (616.80, 162.54)
-TopVia1                      4.8%        5.0%
-Metal4 SRAM pins             1.6%        2.5%
-Metal5 SRAM straps           1.7%        1.7%
-TopMetal1 straps             0.7%        0.8%
-verdict                      PASS                    worst 76.5%
+IR drop                      0.084%      0.081%      against 0.4%
+Metal1 pin links             75.6%       78.0%       VSS at (529.62, 442.26)
+Metal1 rails                 74.4%       67.6%       VDD at (284.83, 438.48)
+Via1 to Via4 stacks          18.9%       19.5%       VSS at (650.40, 177.66)
+TopVia1                      5.4%        5.6%
+Metal4 SRAM pins             1.5%        2.4%
+Metal5 SRAM straps           1.6%        1.7%
+TopMetal1 straps             0.8%        0.9%
+verdict                      PASS                    worst 78.0%
 ===========================  ==========  ==========  ============================
 
 Top:
@@ -295,34 +295,37 @@ Top:
 ===========================  ==========  ==========  ============================
 Item                         VDD         VSS         Worst place
 ===========================  ==========  ==========  ============================
-IR drop                      0.579%      0.789%      against 1.2%
-Metal1 pin links             99.9%       99.3%       VDD at (1187.33, 884.52)
-Metal1 rails                 72.1%       93.7%       VSS at (1598.05, 11.34)
+IR drop                      0.598%      0.814%      against 1.2%
+Metal1 pin links             100.0%      100.6%      VSS at (1497.53, 881.24)
+Metal1 rails                 72.2%       93.7%       VSS at (1598.05, 11.34)
 Via1 to Via4 stacks          23.9%       26.8%       VSS at (2384.84, 11.34)
-Metal4 SRAM pins             15.3%       23.7%
-Metal5 SRAM straps           9.4%        11.6%
-TopVia1                      10.2%       10.9%
-TopMetal1 straps and pins    45.9%       41.8%       VDD at (2039.98, 1562.02)
-TopVia2                      22.5%       19.4%       VDD at (2040.96, 1557.12)
-TopMetal2                    35.9%       37.3%       VSS at (2288.66, 1604.12)
-verdict                      PASS                    worst 99.9%
+Metal4 SRAM pins             16.1%       24.8%
+Metal5 SRAM straps           9.8%        11.9%
+TopVia1                      10.7%       11.4%
+TopMetal1 straps and pins    48.7%       44.5%       VDD at (2039.98, 1562.02)
+TopVia2                      23.9%       20.8%       VDD at (2040.96, 1557.12)
+TopMetal2                    38.2%       39.6%       VSS at (2288.66, 1604.12)
+verdict                      FAIL                    one item, 100.6%
 ===========================  ==========  ==========  ============================
 
 The worst items of both levels are links inside cell pins, across the
-0.25 to 0.26 um finger of the pin. The cells themselves draw little (the
-top's worst, ``fanout7181``, is a sg13g2_buf_1). The current on such a link
-is rail current, because the solver joins every node of a cell's pin through
-the cell's terminal, so part of the rail's current runs through the pin in its
-network. The link is still judged by the width that carries it in the
-solver's network, as every other row is, so about 38.5 uA of solved current
-is the most that a rail may carry where it passes through a pin. The top's
-worst items lie beside the partitions' latency pads in the middle of the die
-and in a row of correlator flip-flops at (1497.5, 881.2), both at 99.3 to
-99.9%, so the top passes with almost no margin. How the top got there is in
-``runs/em-3.rst``: trees and roots of at most eight times drive, tree buffers
-kept off each other's rails, strap pairs over the margins, straps at the
-column ends, column straps at 33.6 um, no logic in the rows between the
+0.23 to 0.26 um finger of the pin. The cells themselves draw little (the
+top's worst VDD item, ``fanout7181``, is a sg13g2_buf_1). The current on
+such a link is rail current, because the solver joins every node of a cell's
+pin through the cell's terminal, so part of the rail's current runs through
+the pin in its network. The link is still judged by the width that carries
+it in the solver's network, as every other row is, so about 38.5 uA of
+solved current is the most that a rail may carry where it passes through a
+pin. The top's worst items lie in a row of correlator flip-flops at
+(1497.5, 881.2) and beside the partitions' latency pads in the middle of the
+die. With the partition's own workload (22.95 mW, against 21.08 mW from its
+share of the top's workload before) they rose from 99.3% and 99.9% to
+100.6% and 100.0%, and the top fails by one item. How the top got to 99.9%
+is in ``runs/em-3.rst``: trees and roots of at most eight times drive, tree
+buffers kept off each other's rails, strap pairs over the margins, straps at
+the column ends, column straps at 33.6 um, no logic in the rows between the
 partitions and the die edge, and TopMetal2 crossings of 20 um at 67.2 um.
+The trials against the last item are in ``runs/em-4.rst``.
 
 Static drop of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,28 +338,28 @@ top's voltage at the TopVia2 arrays over the copy. The report adds the top's
 worst drop anywhere on the die, which is at least its drop at any of those
 arrays, so the sum bounds the drop of every cell in a partition. The top's
 own cells see only the top's share. The figures below are from the same
-release 1.0 runs:
+runs:
 
 =====================  ==========  ==================  ==================
 Level                  Power       VDD                 VSS
 =====================  ==========  ==================  ==================
-partition              21.08 mW    0.900 mV, 0.075%    0.868 mV, 0.072%
-top                    124.84 mW   6.950 mV, 0.579%    9.470 mV, 0.789%
-sum                                7.850 mV, 0.654%    10.338 mV, 0.861%
-sum at 1.25 times                  9.812 mV, 0.818%    12.922 mV, 1.077%
+partition              22.95 mW    1.004 mV, 0.084%    0.970 mV, 0.081%
+top                    132.34 mW   7.174 mV, 0.598%    9.763 mV, 0.814%
+sum                                8.178 mV, 0.682%    10.733 mV, 0.894%
+sum at 1.25 times                  10.223 mV, 0.852%   13.416 mV, 1.118%
 limit                              24.0 mV, 2%         24.0 mV, 2%
 =====================  ==========  ==================  ==================
 
-Both rails pass, VSS with 0.92% of the supply to spare. The partition's
+Both rails pass, VSS with 0.88% of the supply to spare. The partition's
 worst drops lie at its west edge in the correlator on VDD (13.49, 196.07) and
-in the filter on VSS (573.54, 162.24). The top's worst lie in the south rows
+in a clock buffer on VSS (663.54, 177.35). The top's worst lie in the south rows
 under u_path_11, the rows farthest from the north taps, at a clock tree
-buffer on VDD (1880.12, 14.67) and a repair buffer on VSS (1992.44, 11.13).
+buffer on VDD (1880.12, 14.67) and a repair buffer on VSS (1992.95, 11.59).
 
 .. image:: images/ics_top_ir_drop.png
    :alt: Static drop of the top at the workload, VDD and VSS
 
-The map is the top's worst drop in each 10 um square from the release 1.0 run,
+The map is the top's worst drop in each 10 um square from the run of ``a5a2d44``,
 drawn by ``make report-ir IR_MAP_PNG=doc/images/ics_top_ir_drop.png``. The
 partitions and SRAMs are outlined and left empty, since the top's run sees
 each only at its supply pins.
@@ -366,14 +369,14 @@ Open items
 
 * n and Ea of Black's equation are assumed (n = 2, Ea = 0.9 eV). The foundry's
   figures are needed, and the derating stays open until they are in.
-* The top passes at 99.9%. Any change to its clock tree or placement must be
-  judged again with the partitions' current in the run (``signoff run ...
-  --only levels,power,ir``); without the levels group the partitions count
-  with no power.
+* The top fails by one item at 100.6% (``signoff/pending``, row em-top).
+  Any change to its clock tree or placement must be judged again with the
+  partitions' current in the run (``signoff run ... --only levels,power,ir``).
+  Without the levels group the partitions count with no power.
 * The top's run sees a partition only through its TopMetal1 pins. The
   partition's own run is fed as the copy with the fewest TopVia2 cuts is, so
   the other copies' feed is not judged on its own.
 * The workload's power is taken at the typical corner, where sign-off
-  computes it. Leakage is 3.4 uW of the partition's 21.08 mW there, and the
+  computes it. Leakage is 3.4 uW of the partition's 22.95 mW there, and the
   kit's 125 C Liberty at 1.35 V leaks about eight times as much, so the hot
   junction adds about 0.1% to the current.

@@ -117,6 +117,7 @@ the same for ics_top::
     PASS  record       14 of 14 items passed, 0 s
     SIGNOFF PASS ics_path: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ics_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Both levels pass the release bars of the sign-off command at this commit.
