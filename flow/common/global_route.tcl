@@ -22,11 +22,10 @@ foreach {layer adjustment} $route_adjustments {
 # then left hundreds of TopMetal1 shorts.
 tee -variable route_log [list global_route_on_tracks -verbose -allow_congestion \
     -congestion_report_file $out_dir/reports/5_1_congestion.rpt]
-if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> worst_h worst_v overflow]} {
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
     error "global route printed no congestion table"
 }
-set worst_cell [expr {max($worst_h, $worst_v)}]
-puts "global route: overflow $overflow, at most $worst_cell tracks over in a cell"
+puts "global route: overflow $overflow"
 
 # Repair on the global routes, and reroute only what the repair touched. Rerouting around congestion can
 # lengthen nets that the repair had just mended, so repair again, up to three rounds, while setup misses.
@@ -61,10 +60,8 @@ report_corners 5_1_grt
 write_db $out_dir/5_1_grt.odb
 
 # Stop before detailed routing on a route that does not fit, or on setup that misses by over 5% of the period
-set allowed_per_cell [expr {[info exists route_overflow_per_cell] ? $route_overflow_per_cell : 0}]
-if {$worst_cell > $allowed_per_cell} {
-    error "global route overflows by $overflow, $worst_cell tracks in a cell against $allowed_per_cell,\
-        see $out_dir/reports/5_1_congestion.rpt"
+if {$overflow > 0} {
+    error "global route overflows by $overflow, see $out_dir/reports/5_1_congestion.rpt"
 }
 set period [get_property [get_clocks $clock_port] period]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -58,12 +58,7 @@ set enable_case [sta::pin_case_logic_value [sta::get_port_pin $enable_port]]
 if {$enable_case ne "X"} {
     unset_case_analysis $enable_port
 }
-# Buffer long wires where the level sets a limit, since detailed routing lengthens them past the global route's estimate
-if {[info exists max_wire_length]} {
-    repair_design -max_wire_length $max_wire_length
-} else {
-    repair_design
-}
+repair_design
 if {$enable_case ne "X"} {
     set_case_analysis $enable_case $enable_port
 }

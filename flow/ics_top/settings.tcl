@@ -55,10 +55,7 @@ set margin_strap_pairs 2
 set column_end_strap_width 4.0
 set crossing_strap_width 20.0
 set crossing_strap_pitch 67.2
-# Stack six cuts a level from each rail to the TopMetal1 straps. A stack of two cuts a level has about 42 ohm, four
-# times the rail between two stacks of one net, so rails carried their current past the nearest stack and through
-# the pin fingers of their cells, over the electromigration limit.
-set strap_via_columns 6
+set strap_via_columns 2
 set macro_strap_width 2.0
 set macro_strap_pitch 10.0
 set feed_width_needed 120.0
@@ -93,10 +90,6 @@ set place_density 0.60
 # Keep 0.5 ns of setup in hand at every repair. The solver's paths that cross a residual SRAM lose 0.6 to 0.8 ns
 # between the global and the detailed route, and from a miss that large the ECO stage gave up.
 set setup_margin 0.5
-
-# Buffer nets longer than 500 um at placement. An SRAM capture flop that drove about 500 um of wire to the solver
-# lost 0.55 ns between the global and the detailed route, and the ECO could not always win it back.
-set max_wire_length 500
 
 # Clock tree, leaves no larger than Liberty's fanout limit and no wider than 80 um. A leaf that the tree builder
 # spread across a residual SRAM reached 155 ps of clock slew at the typical corner, over the 150 ps limit.
@@ -136,11 +129,6 @@ set supply_layers {TopMetal1 TopMetal2}
 # Leave every layer its full capacity. The strips beside the SRAM column and the channel mouths overflowed with
 # the partition's cuts (0.65 on Metal2, 0.5 on Metal3), and still with 0.1 on both.
 set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
-
-# Go on to detailed routing with up to two tracks over capacity in a global-routing cell. The six-cut stacks take
-# tracks from Metal2 and Metal4, and left the first global route about a hundred cells one or two tracks over, which
-# the detailed router cleared with no rule marker.
-set route_overflow_per_cell 2
 
 # Antenna repair after the global route
 set antenna_cell sg13g2_antennanp
