@@ -45,6 +45,10 @@ H      E with crossings of 15 um at 50.4 um                         1      112.2
 I      E with crossings of 12 um at 40.32 um                        1      112.7%   +0.521 ns
 J      E, and each tree sg13g2_buf_8 centred on a VSS strap         1      120.4%   +0.506 ns
 K      J with crossings of 20 um                                    1      119.1%   +0.531 ns
+L      E with crossings of 20 um and four cuts a level in each      2      112.5%   +0.500 ns
+       stack from a rail to TopMetal1, not two
+M      L with six cuts a level                                      0      81.3%    +0.515 ns
+N      L with five cuts a level                                     2      107.8%   +0.460 ns
 =====  ===========================================================  =====  =======  ====================
 
 Denser middle-column straps (A and B) take TopMetal1 tracks and stack cuts
@@ -76,17 +80,58 @@ of either net (F, G) made it worse. Centring them on a VSS strap (J, K)
 cleared that place, and the funnel then formed at a chain of correlator
 flip-flops at (1571.81, 805.14), 119.1% in K with the next item at 93.0%.
 
+The voltages of that run showed the cause. Three VSS rails 7.56 um apart
+on one strap stood at 4.91, 5.16 and 3.78 mV beside its stack, so most of
+the difference lay in the stacks themselves. Sign-off's drop run gives
+Via1 to Via4 20 ohm a cut and TopVia1 4 ohm, so a stack of two cuts a level
+has about 42 ohm, four times the 10 ohm of rail between two stacks of one
+net. Each rail then shares its current with stacks farther along, and the
+current that runs along the rail crosses the pin fingers of its cells. More
+cuts a level lower that ratio. With four and five cuts (L, N) single items
+of 107.8% to 112.5% were left, and with six (M) every item was at 81.3% or
+less.
+
+The stacks take Metal2 and Metal4 tracks. The first global route of L, M
+and N ended 110, 164 and 2 tracks over capacity, in cells at most two
+tracks over, near the SRAM pins and the ends of the middle column. The flow
+stopped there, and for these trials it was let go on. Detailed routing
+cleared every one, with no rule marker, no antenna violation and no wiring
+fault. A router setting of 200 congestion iterations in place of 50 left M
+at 146.
+
+Trial M in full
+---------------
+
+Trial M went into the flow at commit ``daf53c1`` and was built and signed
+off in a clean clone (``make signoff THREADS=8``, 28 minutes). Its top came
+out as in the trial, and both levels passed the sign-off command::
+
+    SIGNOFF PASS ics_path: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ics_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    em: PASS, worst 81.3% of the allowed density (VDD Metal1 link)      (ics_top)
+    clock trunk: FAIL, 2 faults on 17 trunk nets, see build/checks/final/clock_trunk.rpt
+
+The top's setup slack was +0.499 ns, its hold slack +0.101 ns and its drop
+0.66%. One check of the project failed: the first global route, over
+capacity near the south SRAMs, gave up the rule of six clock nets to relieve
+it, the trunk net ``clock_trunk_net10044`` among them::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_net10044
+    clock_trunk_net10044  clock_trunk  Metal5     783.0  117.46  ...  FAIL, 36.08 um at default width
+    clock_trunk_net10044  clock_trunk  TopMetal1  132.7   83.58  ...  FAIL, 44.94 um at default width
+
+The change was taken back (commit ``8f33807``), so the repository builds the
+layout of ``a5a2d44`` again.
+
 Outcome
 -------
 
-No trial met both the electromigration limit and setup. The release layout
-is kept, and its top item (100.6%) stays open in ``signoff/pending``. The
-long-net buffering of D to K is the most useful result for timing (about
-+0.5 ns of setup at final against +0.16 ns), and brings every item but one to
-93% or less. The next attempt should start from K and keep rows of wide
-flip-flops from funnelling a rail's current through one finger, for example
-by a strap stack within each such chain, and should compare the solved
-current of a finger with that of a rail model without the terminal bridges.
+The release layout is kept, and its top item (100.6%) stays open in
+``signoff/pending``. Six cuts a level in the top's stacks, with long nets
+buffered at placement, clear the item with 19% to spare and leave +0.5 ns of
+setup, but they must first keep the trunk's rule through global routing,
+for example by routing the trunk nets again with their rule where the
+router gave it up, or by keeping the stacks narrow along the trunk's path.
 
 Not checked
 -----------
