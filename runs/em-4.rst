@@ -123,6 +123,12 @@ it, the trunk net ``clock_trunk_net10044`` among them::
 The change was taken back (commit ``8f33807``), so the repository builds the
 layout of ``a5a2d44`` again.
 
+One more trial (T) routed the trunk nets that gave up their rule again in an
+incremental global route, right after the first. The Metal5 part then kept
+its rule, but 83.58 um of TopMetal1 on the same net came out at default width
+(``clock trunk: FAIL, 1 faults on 17 trunk nets``), so T was not taken
+either.
+
 Outcome
 -------
 
