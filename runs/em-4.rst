@@ -126,8 +126,10 @@ layout of ``a5a2d44`` again.
 One more trial (T) routed the trunk nets that gave up their rule again in an
 incremental global route, right after the first. The Metal5 part then kept
 its rule, but 83.58 um of TopMetal1 on the same net came out at default width
-(``clock trunk: FAIL, 1 faults on 17 trunk nets``), so T was not taken
-either.
+(``clock trunk: FAIL, 1 faults on 17 trunk nets``). Trial T2 added to T a
+layer range of Metal4 to Metal5 for the clock nets above the leaves. Its top
+finished with +0.503 ns of setup, but 7.98 um of the same trunk net on Metal4
+were still at default width, so neither was taken.
 
 Outcome
 -------
