@@ -1,8 +1,8 @@
 Sign-off with the partition's own testbench
 ===========================================
 
-Commit ``a5a2d44`` adds the partition testbench (``tb/README.rst``, section
-Partition testbench) and the partition timing that it checks (the
+Commit ``a5a2d44`` adds the partition testbench (Testbenches, section Partition
+testbench) and the partition timing that it checks (the
 implementation plan, section Partition ports). The RTL, the constraints and
 the layout flow are those of release 1.0. The commit was built in a clean
 clone, with ``build/`` inside the clone::
