@@ -131,18 +131,93 @@ layer range of Metal4 to Metal5 for the clock nets above the leaves. Its top
 finished with +0.503 ns of setup, but 7.98 um of the same trunk net on Metal4
 were still at default width, so neither was taken.
 
+Stacks narrowed on the trunk's path (trials P to P7)
+----------------------------------------------------
+
+Trial M lost the trunk's rule where its first global route was over
+capacity: in the strips beside the lowest SRAM (``u_solver.u_resid_ram1``,
+x 784 to 886 and 1447 to 1620 um, y 223 to 288 um), where the trunk climbs
+from the south margin to its buffer above that SRAM, and at the channel mouth
+in the west margin. Trials P to P7 keep M's six cuts a level and narrow the
+stacks back to two cuts (Metal1 to Metal5) inside chosen areas, by replacing
+each wide via array after the grid is built. Each trial is a copy of the
+clean clone of ``daf53c1`` (trial M), built with ``make final-top
+THREADS=8``; P4 and P5 were judged with ``signoff run signoff/ics_top.toml
+--only levels,power,ir`` and ``make check-em LEVEL=ics_top`` on that run, and
+with the project's clock trunk check on the final DEF.
+
+=====  ===========================================================  ===========  ==================  ================
+Trial  Change to trial M                                            First route  Repair rounds at    Outcome
+                                                                                 global route (ns)
+=====  ===========================================================  ===========  ==================  ================
+P      two cuts in the middle column up to y 336 um and at the      16 over,     -4.698, -0.717,     stopped at
+       west channel mouth                                           no rule      -2.991              global route
+                                                                    given up
+P2     P with up to six repair rounds                               as P         ... +0.570 (5th)    1,281 Metal3
+                                                                                                     minimum-area
+                                                                                                     markers
+P4     P2, and each narrowed Metal3 pad lengthened to the layer's   16 over,     -2.970, -0.940,     trunk PASS, EM
+       minimum area, as the grid generator does for its own         no rule      -0.467, +0.824      FAIL, 108 items,
+       two-cut stacks                                               given up                         131.7%
+P5     P4 with the column's area starting at y 37 um, above the     11 over,     -2.192, -4.000,     trunk PASS, EM
+       south margin's rows                                          no rule      +0.544              FAIL, 15 items,
+                                                                    given up                         145.7%
+P6     M with two cuts only in the strips beside the lowest SRAM    1 over, no   -5.624, -2.559,     stopped at
+       (y 157 to 336 um) and at the channel mouth                   rule given   -4.556              global route
+                                                                    up
+P6b    P6, routing the whole top again after each repair round      as P6        -2.085, -4.715,     stopped at
+                                                                                 -3.541              global route
+P7     P6 with up to eight repair rounds                            as P6        ... -0.455 (7th),   stopped at
+                                                                                 -1.574 (8th)        global route
+=====  ===========================================================  ===========  ==================  ================
+
+One run between P2 and P4 computed the pad patches from the layer's minimum
+area in the wrong unit; its patches covered the die and its global route was
+37,094 tracks over. It judged nothing and is not in the table.
+
+Narrowing did what it was for: no trial gave up a clock net's rule, and
+the trunk check passed on P4 and P5. Electromigration did not follow:
+
+- P4, where the middle column's stacks were narrow down to the die edge, failed
+  on the south margin's lowest rows at the column's east end: ``VSS Metal1
+  wire 131.7% (1604.39, 11.34) in rail``, next to a narrowed VSS stack that
+  drains the rows under ``u_path_11``. A link at the die centre,
+  ``(1196.35, 873.62) in _15840_``, read 111.7% where all stacks have six cuts.
+- P5 kept six cuts in the south margin, and failed on a link in an
+  sg13g2_inv_8 at the die's south-east corner (145.7%), a hold buffer
+  beside a VDD stack at the die centre (131.0%, ``(1184.75, 862.39)``) and the
+  same margin rail (127.6%).
+
+Each narrowing changes the placement and the repair at global route, and the
+hot spots move with the cells: P5 ended with 26,721 cells against 25,206 in
+M. The centre of the die, y 860 to 885 um beside the clock root and the
+partitions' latency pads, held an item over the limit in the base (100.0%),
+P4 and P5, whatever the stacks.
+
+With the narrowing confined to the two strips (P6, P7), the first global
+route was one track over and gave up no rule, but repair at global route no
+longer converged: each round mended the worst paths and the reroute made
+others (a sg13g2_nand2_1 driving 0.469 pF on ``u_sweep.finished``'s path to
+the coefficient SRAM's address in P6b), and eight rounds still ended 1.574 ns
+short. Routing the whole top again after each round (P6b) did no better than
+the incremental reroute. The flow stops there by design.
+
 Outcome
 -------
 
 The release layout is kept, and its top item (100.6%) stays open in
 ``signoff/pending``. Six cuts a level in the top's stacks, with long nets
-buffered at placement, clear the item with 19% to spare and leave +0.5 ns of
-setup, but they must first keep the trunk's rule through global routing,
-for example by routing the trunk nets again with their rule where the
-router gave it up, or by keeping the stacks narrow along the trunk's path.
+buffered at placement, cleared the item with 19% to spare in trial M, but
+gave up the trunk's rule in global routing. Routing the trunk again (T, T2)
+left parts of it at default width, and narrowing the stacks along its path
+(P to P7) kept the rule but moved the hot spots to new cells, up to 145.7%,
+or left a global route whose repair did not converge. The items follow the
+placement of strong, busy cells beside the stacks, most of all at the die
+centre beside the clock root, rather than one setting of the grid.
 
 Not checked
 -----------
 
-The trials were judged on the groups above only. Their timing at sign-off,
+The trials were judged on the groups above only (trials P to P7 on the trunk
+check as well). Their timing at sign-off,
 hold beyond the flow's own figures, the decks and the drop were not run.
