@@ -94,6 +94,7 @@ include flow/flow.mk
 include flow/check_floorplan.mk
 include checks/checks.mk
 include checks/em.mk
+include checks/decks.mk
 include checks/reports.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
