@@ -53,3 +53,11 @@ em-2-signoff,ics_path,ae32481,signoff,0.964,0,0.096,0,0,262128,14345,make signof
 em-2-signoff,ics_top,ae32481,signoff,0.734,0,0.097,0,0,405691,24511,make signoff on the em-2 build; FAIL on levels and record (setup recorded as 0.588) with mutants open; flat +0.733 setup +0.056 hold; IR 0.69%; EM FAIL 182.6% (31 items) in the lowest full-width rows
 release-4,ics_path,4612ef0,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff reports handoff; OPEN (28 passed; mutants open 24 of 30); EM 76.5% PASS; IR 0.075%
 release-4,ics_top,4612ef0,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; make signoff reports handoff; OPEN (29 passed; levels open); EM 99.9% PASS; IR 0.789%; both levels 1.077% at 1.25x; --release at 6897c96 FAIL on mutants and levels alone
+release-5,ics_path,a5a2d44,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff reports handoff; PASS (29 passed); EM 78.0% PASS; IR 0.084%; --release PASS
+release-5,ics_top,a5a2d44,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; make signoff reports handoff; PASS (30 passed); flat +0.174 setup +0.093 hold; IR 0.814%; both levels 1.118% at 1.25x; EM FAIL 100.6% (1 item); --release PASS
+em-4-m,ics_top,daf53c1,signoff,0.499,0,0.101,164,0,,25206,trial M in a clean clone; six cuts a level; PASS both levels; EM 81.3% PASS; trunk check FAIL (rule given up on 81 um in global route); reverted
+em-4-p4,ics_top,daf53c1+trial,final,0.527,0,,16,0,,25630,six cuts with two-cut areas on the trunk's path; no rule given up; trunk PASS; EM FAIL 131.7% (108 items) on the south margin rail
+em-4-p5,ics_top,daf53c1+trial,final,0.700,0,,11,0,,26721,P4 with the column area above the south margin; trunk PASS; EM FAIL 145.7% (15 items) on new cells
+em-4-p7,ics_top,daf53c1+trial,route,-1.574,,,1,,,,two-cut areas in the strips beside the lowest SRAM only; repair at global route did not converge in eight rounds; stopped
+decks-1,ics_top,a5a2d44,gds,,,,,,,,stricter antenna reading 0 markers; density: minimum densities only (99 markers) left to the chip's fill
+decks-1,ics_path,a5a2d44,gds,,,,,,,,stricter antenna reading 0 markers; density: minimum densities only (8 markers) left to the chip's fill
