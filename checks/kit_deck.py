@@ -100,16 +100,16 @@ def read_markers(report):
     for item in items.iter("item"):
         rule = (item.findtext("category") or "").strip("'")
         counts[rule] += 1
-        if len(places[rule]) >= 5:
-            continue
         values = [value.text.strip() for value in item.iter("value") if value.text]
         if not values:
             continue
         # The first value is the marker's shape; the density deck adds its measured and allowed density as text
         figures = [re.sub(r"\s+", " ", value[6:].strip("'")) for value in values[1:]
                    if re.match(r"text: '(ratio_percent|limit_percent)", value)]
-        places[rule].append("; ".join([values[0][:120]] + figures))
-    return descriptions, counts, places
+        ratio = re.search(r"ratio_percent : ([\d.]+)", " ".join(figures))
+        places[rule].append((float(ratio.group(1)) if ratio else 0.0, "; ".join([values[0][:120]] + figures)))
+    # Keep five of each rule, the lowest densities first, so that the report does not follow the deck's thread order
+    return descriptions, counts, {rule: [text for _ratio, text in sorted(found)[:5]] for rule, found in places.items()}
 
 
 def main():
