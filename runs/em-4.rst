@@ -202,6 +202,14 @@ the coefficient SRAM's address in P6b), and eight rounds still ended 1.574 ns
 short. Routing the whole top again after each round (P6b) did no better than
 the incremental reroute. The flow stops there by design.
 
+One more trial (MX) kept trial M whole and gave the trunk and H nets to the
+router first, with the router's own setting that routes a net early, lets
+it give way last and bounds its length (1.5 times the span of its pins).
+The first global route came out as in M, 164 tracks over, and gave up the
+rule of the same six clock nets; the trunk check failed on 133 um of
+TopMetal1 and 36 um of Metal5 at default width. Net order does not reach
+the step where the router gives up a rule.
+
 Outcome
 -------
 
