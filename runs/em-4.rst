@@ -202,6 +202,15 @@ the coefficient SRAM's address in P6b), and eight rounds still ended 1.574 ns
 short. Routing the whole top again after each round (P6b) did no better than
 the incremental reroute. The flow stops there by design.
 
+A last trial of this kind (P8) kept P6's areas and took back each repair
+round after the first that did not raise the worst setup slack, asking each
+later round for 0.2 ns more margin. Its first build also took back the
+partition's only round, which changed the partition's layout, so the top's
+run had no partition current to count and was not judged. With the first
+round always kept, the partition came out as before, but the top's best of
+eight rounds was -0.822 ns (rounds kept at -5.624, -4.243, -1.916 and
+-0.822 ns), and the flow stopped at global route.
+
 One more trial (MX) kept trial M whole and gave the trunk and H nets to the
 router first, with the router's own setting that routes a net early, lets
 it give way last and bounds its length (1.5 times the span of its pins).
