@@ -207,8 +207,10 @@ round after the first that did not raise the worst setup slack, asking each
 later round for 0.2 ns more margin. Its first build also took back the
 partition's only round, which changed the partition's layout, so the top's
 run had no partition current to count and was not judged. With the first
-round always kept, the partition came out as before, but the top's best of
-eight rounds was -0.822 ns (rounds kept at -5.624, -4.243, -1.916 and
+round always kept, the partition kept its round at the same slack
+(+0.905 ns), though its GDS still differed from before (the slack read before
+the loop is the only other change there, and the difference was not traced),
+and the top's best of eight rounds was -0.822 ns (rounds kept at -5.624, -4.243, -1.916 and
 -0.822 ns), and the flow stopped at global route.
 
 One more trial (MX) kept trial M whole and gave the trunk and H nets to the
