@@ -325,7 +325,12 @@ is in ``runs/em-3.rst``: trees and roots of at most eight times drive, tree
 buffers kept off each other's rails, strap pairs over the margins, straps at
 the column ends, column straps at 33.6 um, no logic in the rows between the
 partitions and the die edge, and TopMetal2 crossings of 20 um at 67.2 um.
-The trials against the last item are in ``runs/em-4.rst``.
+The trials against the last item are in ``runs/em-4.rst``. Six cuts a level
+in the rail stacks cleared it (81.3%), but the top's global route then gave
+up the clock trunk's double-width rule; narrowing the stacks again along the
+trunk's path kept the rule, but the items moved with the placement to new
+cells (up to 145.7%), or the repair at global route no longer converged.
+The item stays open in ``signoff/pending``.
 
 Static drop of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
