@@ -213,6 +213,16 @@ the loop is the only other change there, and the difference was not traced),
 and the top's best of eight rounds was -0.822 ns (rounds kept at -5.624, -4.243, -1.916 and
 -0.822 ns), and the flow stopped at global route.
 
+Trial X, on a copy of the clean clone of ``a5a2d44`` (the release layout),
+tested whether the current that runs along the rails between two straps of
+one net comes from the straps' voltages differing between TopMetal2
+crossings: it laid the crossings at 10 um every 33.6 um in place of 20 um
+every 67.2 um, the same TopMetal2 cover with twice the points that tie the
+straps together. Placement and global route came out the same to the
+figure. The worst link fell only from 100.6% to 100.2% (0.0350 to 0.0349
+mA), and the ECO rounds ended 0.004 ns short, so the rail current there is
+the row's own cells' and not the straps'.
+
 One more trial (MX) kept trial M whole and gave the trunk and H nets to the
 router first, with the router's own setting that routes a net early, lets
 it give way last and bounds its length (1.5 times the span of its pins).

@@ -65,3 +65,4 @@ em-4-mx,ics_top,daf53c1+trial,final,0.505,0,,164,0,,25205,trial M with the trunk
 release-6,ics_path,3ac8d0e,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff reports handoff and the kit deck checks; PASS (29 passed); same layout and figures as release-5; --release PASS; strict antenna 0 markers; density minimums left to fill
 release-6,ics_top,3ac8d0e,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; same GDS checksum as release 1.0; PASS (30 passed); EM FAIL 100.6% (1 item) as release-5; --release PASS; strict antenna 0 markers; density minimums left to fill
 em-4-p8,ics_top,daf53c1+trial,route,-0.822,,,1,,,,P6 with later repair rounds taken back unless they raise the worst slack; best of eight rounds -0.822; stopped
+em-4-x,ics_top,a5a2d44+trial,final,-0.004,-0.005,,0,0,,26335,TopMetal2 crossings of 10 um at 33.6 um; placement and global route unchanged; EM FAIL 100.2% (1 item); final setup short by 0.004
