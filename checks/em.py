@@ -651,6 +651,73 @@ def excerpt(name, nets, everything, library, layout, arguments, factor, verdict_
     return lines
 
 
+# The fingers that hang from a cell's rail carry the cell's own current alone. They are the cell library's metal
+# and are not judged; the report gives the bound of the whole current through the narrowest finger, and the even
+# split over all fingers of the pin.
+def finger_lines(arguments, library, factor):
+    fingers = defaultdict(list)
+    macro = width = pin = None
+    supply = False
+    try:
+        text = Path(arguments.fingers_lef).read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read {arguments.fingers_lef}: {error.strerror}")
+    layer = None
+    for line in text.splitlines():
+        words = line.replace(";", " ").split()
+        head = words[0] if words else ""
+        if head == "MACRO":
+            macro, width, pin = words[1], None, None
+        elif head == "SIZE" and macro:
+            width = number(words[1], arguments.fingers_lef)
+        elif head == "PIN" and macro:
+            pin, supply = words[1], False
+        elif head == "USE" and pin:
+            supply = words[1] in ("POWER", "GROUND")
+        elif head == "LAYER" and pin:
+            layer = words[1]
+        elif head == "END" and len(words) > 1 and words[1] == pin:
+            pin, supply = None, False
+        elif head == "RECT" and pin and supply:
+            x0, y0, x1, y1 = (number(word, arguments.fingers_lef) for word in words[1:5])
+            if x0 > 0.0 or x1 < width - 1e-6:
+                fingers[(macro, pin)].append((layer, min(x1 - x0, y1 - y0)))
+    if not fingers:
+        raise CheckError(f"{arguments.fingers_lef}: no supply pin fingers")
+    rows = []
+    try:
+        handle = open(arguments.powers, newline="")
+    except OSError as error:
+        raise CheckError(f"cannot read {arguments.powers}: {error.strerror}")
+    with handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if not header or "instance" not in header or "cell" not in header or "total_w" not in header:
+            raise CheckError(f"{arguments.powers}: no instance, cell and total_w columns")
+        columns = [header.index(name) for name in ("instance", "cell", "total_w")]
+        for fields in reader:
+            instance, cell, watts = (fields[index] for index in columns)
+            amperes = number(watts, arguments.powers) / arguments.volts
+            for pin in ("VDD", "VSS"):
+                shapes = fingers.get((cell, pin))
+                if not shapes or not amperes:
+                    continue
+                finger_layer, narrowest = min(shapes, key=lambda shape: shape[1])
+                allowed = arguments.share * factor * library.limit[finger_layer]
+                whole = arguments.load * amperes * 1e3 / narrowest / allowed
+                rows.append((whole, whole / len(shapes), instance, cell, pin, len(shapes), narrowest, amperes))
+    if not rows:
+        raise CheckError(f"{arguments.powers}: no cell with supply pin fingers draws current")
+    rows.sort(reverse=True)
+    over = sum(1 for row in rows if row[0] > 1.0)
+    lines = [f"cell pin fingers, not judged: the cell's whole current through its narrowest finger, and split evenly "
+             f"over the pin's fingers; {over} pins over the allowed density with the whole current"]
+    for whole, split, instance, cell, pin, count, narrowest, amperes in rows[:5]:
+        lines.append(f"  {100 * whole:6.1f}% whole  {100 * split:5.1f}% split  {pin:<4} {count:>2} fingers of "
+                     f"{narrowest:.2f} um  {amperes * 1e6:6.1f} uA  {instance} ({cell})")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check supply current density against the kit's derated DC limits.")
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout that the currents were solved on")
@@ -669,7 +736,14 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--name", default="", help="level named in the excerpt")
     parser.add_argument("--excerpt", help="file for the lines that a run record quotes")
+    parser.add_argument("--record-only", action="store_true",
+                        help="list items over the allowed density without failing; anything that cannot be read still fails")
+    parser.add_argument("--fingers-lef", help="the kit's cell abstracts, whose supply pin fingers are listed, not judged")
+    parser.add_argument("--powers", help="instances.tsv of the run's power group, for the fingers")
+    parser.add_argument("--volts", type=float, help="supply voltage, for the fingers")
     arguments = parser.parse_args()
+    if arguments.fingers_lef and not (arguments.powers and arguments.volts):
+        parser.error("--fingers-lef needs --powers and --volts")
 
     lines = []
     verdict = "FAIL"
@@ -709,6 +783,7 @@ def main():
 
         # Judge each supply net
         reasons = []
+        overs = []
         everything = []
         for net in nets:
             path = Path(arguments.currents) / f"{net}.current.csv"
@@ -738,6 +813,7 @@ def main():
                 lines.append(f"  {len(idle)} vias of {net} with no row, first {idle[0]}")
             if over:
                 reasons.append(f"{over} items of {net} over")
+                overs.append(reasons[-1])
             if unmapped:
                 reasons.append(f"{len(unmapped)} rows of {net} on no metal")
             if idle:
@@ -748,10 +824,14 @@ def main():
         lines.append(f"worst {arguments.worst}")
         for result in everything[:arguments.worst]:
             lines.append(f"  {result.net:<4} {result.layer:<10} {result.kind:<5} {describe(result, layout)}")
-        verdict = "FAIL" if reasons else "PASS"
+        if arguments.fingers_lef:
+            lines.extend(finger_lines(arguments, library, factor))
+        failing = [reason for reason in reasons if not (arguments.record_only and reason in overs)]
+        verdict = "FAIL" if failing else ("RECORDED" if arguments.record_only else "PASS")
         worst = everything[0]
         lines.append(f"em: {verdict}, " + "".join(reason + ", " for reason in reasons)
-                     + f"worst {100 * worst.usage:.1f}% of the allowed density ({worst.net} {worst.layer} {worst.kind})")
+                     + f"worst {100 * worst.usage:.1f}% of the allowed density ({worst.net} {worst.layer} {worst.kind})"
+                     + (" (recorded only)" if arguments.record_only else ""))
         short = excerpt(arguments.name, nets, everything, library, layout, arguments, factor, lines[-1])
     except CheckError as error:
         lines.append(f"em: FAIL, {error}")
@@ -765,7 +845,7 @@ def main():
     if arguments.excerpt:
         Path(arguments.excerpt).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.excerpt).write_text("\n".join(short) + "\n")
-    sys.exit(0 if verdict == "PASS" else 1)
+    sys.exit(0 if verdict in ("PASS", "RECORDED") else 1)
 
 
 if __name__ == "__main__":

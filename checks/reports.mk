@@ -53,9 +53,10 @@ report-em:
 	@mkdir -p $(REPORT_DIR)
 	status=0; for level in $(REPORT_LEVELS); do \
 		$(MAKE) --no-print-directory check-em LEVEL=$$level EM_REPORT=$(REPORT_DIR)/em_$$level.rpt \
-			EM_EXCERPT=$(REPORT_DIR)/em_$$level.excerpt || status=1; \
+			EM_EXCERPT=$(REPORT_DIR)/em_$$level.excerpt EM_DIR=$(REPORT_DIR)/em_$$level || status=1; \
 	done; \
-	cat $(foreach level,$(REPORT_LEVELS),$(REPORT_DIR)/em_$(level).excerpt) > $(REPORT_DIR)/em_excerpt.txt; \
+	cat $(foreach level,$(REPORT_LEVELS),$(REPORT_DIR)/em_$(level).excerpt) \
+		$(foreach level,$(REPORT_LEVELS),$(REPORT_DIR)/em_$(level)/drop.excerpt) > $(REPORT_DIR)/em_excerpt.txt; \
 	cat $(REPORT_DIR)/em_excerpt.txt; exit $$status
 
 # Static drop of each rail at both levels, and the top's drop map
