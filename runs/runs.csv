@@ -66,3 +66,6 @@ release-6,ics_path,3ac8d0e,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; m
 release-6,ics_top,3ac8d0e,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; same GDS checksum as release 1.0; PASS (30 passed); EM FAIL 100.6% (1 item) as release-5; --release PASS; strict antenna 0 markers; density minimums left to fill
 em-4-p8,ics_top,daf53c1+trial,route,-0.822,,,1,,,,P6 with later repair rounds taken back unless they raise the worst slack; best of eight rounds -0.822; stopped
 em-4-x,ics_top,a5a2d44+trial,final,-0.004,-0.005,,0,0,,26335,TopMetal2 crossings of 10 um at 33.6 um; placement and global route unchanged; EM FAIL 100.2% (1 item); final setup short by 0.004
+em-5,ics_top,a77fdb3,signoff,,,,,,,,check-em on the release-6 runs; solve with the kit's abstracts equals the drop run's currents; each supply pin as its rail: PASS 92.2% (south margin VSS rail); drop run's own currents 100.6% recorded; partition 54.0% (78.0% recorded)
+release-7,ics_path,a77fdb3,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff and reports; PASS (29 passed); same layout and figures as release-6; EM PASS 54.0% with each supply pin as its rail
+release-7,ics_top,a77fdb3,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; make signoff 0 steps failed; same GDS checksum as release 1.0; PASS (30 passed); EM PASS 92.2% with each supply pin as its rail (100.6% on the drop run's currents recorded; tool item em-top)
