@@ -115,6 +115,13 @@ the hand-off files in a plain timing session::
 generated sections of the constraints and integration documents from this
 build; only their run names and the electromigration lines changed.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of ``88d625d``, which adds this record and the
+documents to ``a77fdb3``, with an empty HOME, ended with ``ci: all checks
+passed`` in 6 minutes 48 seconds.
+
 Not run
 -------
 
