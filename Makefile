@@ -96,6 +96,7 @@ include checks/checks.mk
 include checks/em.mk
 include checks/decks.mk
 include checks/reports.mk
+include eco/rx_clip/rx_clip.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
 equiv-path-place: $(PATH_DIR)/equiv-place/passed

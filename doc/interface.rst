@@ -145,6 +145,27 @@ Their out_strobe timing is as for any sample. The receive stream is
 processed during a restart: out* still follow every accepted rx strobe with
 latency 3.
 
+Receive full scale
+------------------
+
+From release 1.1, STATUS.RX_CLIP0 and STATUS.RX_CLIP1 flag a receive sample
+at full scale, the first sign of a loop gain above the antennas' isolation,
+so that the repeater's controller can lower its gain before the loop runs
+away. The cancelled output cannot show it: with 12-bit receive samples it
+saturates only when the two estimates together pass 6,144.
+
+Let E0 be the rising clk edge that samples rx_strobe at 1, which also takes
+rx0_i, rx0_q, rx1_i and rx1_q into the receive port registers at the west
+edge. RX_CLIPr is set at E0+1, the next edge, when rx_r_i or rx_r_q of that
+sample is -2048 or 2047; -2047 and 2046 set nothing. The flag is taken from
+the port registers, which take every strobe outside the clk domain's reset,
+so every such strobe counts: with the canceller enabled or disabled, a
+strobe that is a strobe error, a strobe during BIST, and a strobe during the
+initialization sweep after rst_n, which the canceller itself ignores. The
+flags are sticky and cleared only by rst_n or by a STATUS write (Access
+timing). rst_n clears both and holds them clear until the clk domain leaves
+reset, two clk edges after rst_n rises; presetn leaves them as they are.
+
 Resets
 ------
 
@@ -207,6 +228,12 @@ rising clk edge after P. Then:
   sample edge, and
 - a BIST start raises BIST.BUSY two edges after the sample edge.
 
+A STATUS write clears the sticky bits whose write-data bits are 1 (RX_ERR,
+TX_ERR, OVERRUN, RX_CLIP0, RX_CLIP1) at the edge after its sample edge, so
+a read with the same sample edge still returns them set. A bit set at that
+edge stays set: the set wins over the clear. A bit set at the sample edge or
+earlier is cleared.
+
 The count holds where no clk edge falls within 0.3 ns of P. In silicon a
 synchronizer can take one cycle more, so software must not rely on it. The
 testbench uses it to place reads to the cycle.
@@ -228,7 +255,8 @@ Address   Name       Kind  Reset      Fields
 0x01C     DELAY11    RW    4          9:0 D of path 1 to 1; settings
 0x020     STATUS     RW1C  0          0 RX_ERR, 1 TX_ERR, 2 OVERRUN (sticky, write 1 to clear);
                                       3 PENDING (RO, settings waiting for a boundary);
-                                      4 BIST_BUSY (RO)
+                                      4 BIST_BUSY (RO); 5 RX_CLIP0, 6 RX_CLIP1 (sticky,
+                                      write 1 to clear; from release 1.1)
 0x024     BLOCKS     RO    0          15:0 blocks completed, 31:16 branch solves completed
                                       (both wrap)
 0x028     BIST       RW    0          write 0 START; read 0 BUSY, 1 DONE, 2 FAIL,
@@ -272,6 +300,9 @@ Solver overrun                           STATUS.OVERRUN is set, no swap follows 
                                          partitions keep their coefficients for one more block.
 Strobe error and block boundary          The restart wins: the block is discarded and its swap skipped.
 rst_n during BIST                        BIST stops, BUSY and DONE clear, and the sweep rewrites the RAMs.
+Sticky status set and a STATUS write     At the edge after the write's sample edge, a set of RX_ERR, TX_ERR,
+that clears it                           OVERRUN, RX_CLIP0 or RX_CLIP1 wins over the clear, and the bit stays
+                                         set. A set at the sample edge or earlier is cleared.
 =======================================  ==================================================================
 
 Memory BIST
