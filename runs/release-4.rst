@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 was built from commit ``4612ef0`` in a clean clone, with
 ``build/`` inside the clone::
 
-    git clone /work/main release && cd release
+    git clone REPOSITORY release && cd release && git checkout 4612ef0  # REPOSITORY: the project's repository
     make signoff THREADS=8 SIGNOFF_JOBS="-j 8 --record"
     make reports THREADS=8
     make handoff THREADS=8

@@ -7,7 +7,7 @@ implementation plan, section Partition ports). The RTL, the constraints and
 the layout flow are those of release 1.0. The commit was built in a clean
 clone, with ``build/`` inside the clone::
 
-    git clone /work/main release && cd release
+    git clone REPOSITORY release && cd release && git checkout a5a2d44  # REPOSITORY: the project's repository
     make signoff THREADS=8 SIGNOFF_JOBS="-j 8 --record"
     make reports THREADS=8
     make handoff THREADS=8

@@ -7,7 +7,7 @@ layout flow, constraints and RTL are those of ``a5a2d44`` (``release-5.rst``)
 and of release 1.0. The commit was built in a clean clone, with ``build/``
 inside the clone::
 
-    git clone /work/main release && cd release
+    git clone REPOSITORY release && cd release && git checkout 3ac8d0e  # REPOSITORY: the project's repository
     make signoff THREADS=8 SIGNOFF_JOBS="-j 8 --record"
     make reports THREADS=8
     make handoff THREADS=8

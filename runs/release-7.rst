@@ -8,7 +8,7 @@ electromigration, section Each supply pin as its rail). Its layout flow,
 constraints and RTL are those of ``a5a2d44`` and of release 1.0. The commit
 was built in a clean clone, with ``build/`` inside the clone::
 
-    git clone /work/main release && cd release
+    git clone REPOSITORY release && cd release && git checkout a77fdb3  # REPOSITORY: the project's repository
     make signoff THREADS=8 SIGNOFF_JOBS="-j 8 --record"
     make reports THREADS=8
     signoff run signoff/ics_path.toml --release -j 8 --out build/signoff/rel-path
