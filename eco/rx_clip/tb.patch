@@ -1,3 +1,75 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -144,6 +144,69 @@
+ All twelve runs take about 3 s together in Verilator, and a build takes
+ about 15 s on two threads.
+ 
++Receive clip runs
++-----------------
++
++Release 1.1 adds the sticky flags STATUS.RX_CLIP0 and RX_CLIP1. Their runs
++are chained to four of the twelve runs, because sign-off takes no more: with
++``+rx_clip=NAME`` the bench plays the case and judges it as usual, then takes
++the ports over, pulses rst_n and drives a directed run of its own. One verdict
++covers both, and the log says where the case ended and the clip run began.
++
++The clip runs give a receive strobe every 6 cycles and no transmit strobe,
++so every estimate stays zero and each out_strobe must carry its receive
++sample, sign-extended to 14 bits. Quiet samples lie within -2047 to 2046. In
++every cycle without a strobe, all four receive inputs are at -2048 or 2047,
++which must set nothing. STATUS reads and writes are placed to the cycle by
++the sample edge of the interface specification (section APB, Access timing),
++which the bench works out from its own clocks, so they hold only at the
++default clk period. A flag is shown set exactly at E0+1 by two reads on two
++full-scale samples, one with its sample edge at E0 that must read it clear
++and one at E0+1 that must read it set.
++
++========================================  ==================================================================
++Plusargs                                  Clip run
++========================================  ==================================================================
++``+test=strobe_errors +rx_clip=levels``   Full scale on each branch, I and Q, at -2048 and 2047, with the
++                                          canceller off and then on, each read at E0 and E0+1, the other
++                                          flag set beforehand in half of them and left as it was. Samples at
++                                          2046 and -2047 on all four inputs. Full scale on an early rx
++                                          strobe on each branch, read at E0 and E0+1.
++``+test=apb_map +rx_clip=clear``          STATUS writes that clear a flag set at S-1, S and S+1 of their
++                                          sample edge S, writing the flag alone and both flags, then the
++                                          same race for RX_ERR.
++``+test=resets +rx_clip=resets``          rst_n with both flags set and full scale on every strobe while it
++                                          is low and at R, the first edge after it rises. Full scale on one
++                                          branch at R+2, inside the sweep. A STATUS read with its sample
++                                          edge at the first edge that the access path takes after the sweep,
++                                          and one an edge before. presetn alone, twice, with full scale on
++                                          the sample side during the second.
++``+test=bist +rx_clip=bist``              A flag set before BIST and kept through it, full scale during BUSY
++                                          read at E0 and E0+1, and full scale in the sweep after BIST.
++========================================  ==================================================================
++
++The specification does not give the edge at which an early strobe sets
++RX_ERR. The clear run finds it first, from seven reads placed 0 to 6 edges
++after an early strobe, and then places the race against that edge. It also
++fails if RX_ERR reads clear after it has once read set.
++
++The first sample edge that the access path takes after rst_n is found in the
++same way. The resets run puts a strobe on every edge from the rise of rst_n,
++and the first one that gives an out_strobe, at F, is the first cycle outside
++the sweep. The cycle that ends at F+1 is then the first one that the
++sweep leaves free, so a STATUS read with its sample edge at F+1 must end
++OKAY and one at F with PSLVERR.
++
++Two of these runs fail on the patched RTL of release 1.1. In the resets
++run, the read at F+1 ends with PSLVERR before its sample edge, and reads up
++to F+11 do the same, because the bus side refuses every access until its
++synchronized copy of the sample side's ready flag rises. The bist run also
++fails when it is built with the bound monitors (``make bench-rx-clip``),
++because the partitions' err inputs change in the third cycle of the sweep
++after BIST, 6 cycles after a frame_slot, which the partition monitor's error
++check does not accept. Sign-off's bench has no bound monitors and passes
++that run.
++
+ Checks
+ ------
+ 
 --- a/tb/ics_top_tb.sv
 +++ b/tb/ics_top_tb.sv
 @@ -212,6 +212,10 @@
