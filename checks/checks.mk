@@ -1,7 +1,7 @@
 # Checks that sign-off does not make
 
 STAGE ?= place
-CHECK_DIR = $(BUILD)/checks/$(STAGE)
+CHECK_DIR = $(BUILD)/checks/$(STAGE)$(CHECK_SUFFIX)
 CHECK_TIMEOUT ?= 1800
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
@@ -23,13 +23,13 @@ signoff_corner_fast = fast_1p32V_m40C
 # At placement the checks estimate parasitics from each placed database, in a session that also writes the netlist,
 # so that names agree. Once routed, they read sign-off's layout netlist beside its extracted parasitics.
 ifeq ($(STAGE),final)
-check_top_netlist = $(SIGNOFF_DIR)/ics_top/layout/final.v
+check_top_netlist = $(SIGNOFF_DIR)/$(TOP_CONFIG)/layout/final.v
 check_path_netlist = $(SIGNOFF_DIR)/ics_path/layout/final.v
-check_top_spef = $(SIGNOFF_DIR)/ics_top/parasitics/$(signoff_corner_$1).spef
+check_top_spef = $(SIGNOFF_DIR)/$(TOP_CONFIG)/parasitics/$(signoff_corner_$1).spef
 check_path_spef = $(SIGNOFF_DIR)/ics_path/parasitics/$(signoff_corner_$1).spef
-sim_top_netlist = $(TOP_DIR)/final.v
+sim_top_netlist = $(CHECK_TOP_DIR)/final.v
 sim_path_netlist = $(PATH_DIR)/final.v
-check_top_def = $(TOP_DIR)/final.def
+check_top_def = $(CHECK_TOP_DIR)/final.def
 else
 check_top_netlist = $(CHECK_DIR)/placed/ics_top.v
 check_path_netlist = $(CHECK_DIR)/placed/ics_path.v
@@ -75,11 +75,11 @@ check-clock: check-placed-parasitics
 check-scan-shift:
 	$(check_stage)
 	python3 checks/scan_shift.py --top-netlist $(sim_top_netlist) --partition-netlist $(sim_path_netlist) \
-		--top-chains $(TOP_DIR)/scan_chains.txt --partition-chains $(PATH_DIR)/scan_chains.txt \
+		--top-chains $(CHECK_TOP_DIR)/scan_chains.txt --partition-chains $(PATH_DIR)/scan_chains.txt \
 		--period-ns $(SCAN_PERIOD_NS) --simulator "$(SIM_RUN)" --work $(CHECK_DIR)/scan_shift --timeout $(CHECK_TIMEOUT)
 
 # Look for unknown control outputs after reset, in the RTL and in the netlists
 check-xprop:
 	$(check_stage)
-	python3 checks/xprop.py --rtl $(RTL_DIR) --top-netlist $(sim_top_netlist) --partition-netlist $(sim_path_netlist) \
+	python3 checks/xprop.py --rtl $(CHECK_TOP_RTL) --top-netlist $(sim_top_netlist) --partition-netlist $(sim_path_netlist) \
 		--simulator "$(SIM_RUN)" --work $(CHECK_DIR)/xprop --timeout $(CHECK_TIMEOUT)

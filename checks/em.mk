@@ -1,9 +1,11 @@
 # Supply electromigration check
 
 EM_LEVELS = ics_path ics_top
-EM_RUN ?= $(BUILD)/signoff/$(LEVEL)
-EM_REPORT ?= $(BUILD)/checks/em/$(LEVEL).rpt
-EM_EXCERPT ?= $(BUILD)/checks/em/$(LEVEL).excerpt
+em_config_ics_path = ics_path
+em_config_ics_top = $(TOP_CONFIG)
+EM_RUN ?= $(BUILD)/signoff/$(em_config_$(LEVEL))
+EM_REPORT ?= $(BUILD)/checks/em/$(em_config_$(LEVEL)).rpt
+EM_EXCERPT ?= $(BUILD)/checks/em/$(em_config_$(LEVEL)).excerpt
 em_lefs_ics_path = $(path_lefs)
 em_lefs_ics_top = $(top_lefs)
 
@@ -26,7 +28,7 @@ EM_VOLTS = 1.2
 
 # The check solves each supply net twice on the drop run's own inputs: once with the kit's cell abstracts, which
 # must give the run's currents to the byte, and once with each supply pin cut to its rail, whose currents it judges
-EM_DIR ?= $(BUILD)/checks/em/$(LEVEL)
+EM_DIR ?= $(BUILD)/checks/em/$(em_config_$(LEVEL))
 EM_NETS = VDD VSS
 em_solve = NET=$(1) RUN_TCL=$(EM_RUN)/ir/$(1).tcl DEF=$(EM_RUN)/layout/final.def OUT=$(EM_DIR)/$(2)/$(1) \
 	LEFS="$(TECH_LEF) $(3) $(em_lefs_$(LEVEL))" $(OPENROAD) -no_init -no_splash -threads 1 -exit checks/em_solve.tcl \

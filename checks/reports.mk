@@ -1,11 +1,13 @@
 # Release reports of the final databases
 
-REPORT_DIR = $(BUILD)/reports
+REPORT_DIR = $(BUILD)/reports$(CHECK_SUFFIX)
 REPORT_LEVELS = ics_path ics_top
-REPORT_FINALS = $(foreach dir,$(PATH_DIR) $(TOP_DIR),$(addprefix $(dir)/,final.odb final.def final.v final.gds))
+report_config_ics_path = ics_path
+report_config_ics_top = $(TOP_CONFIG)
+REPORT_FINALS = $(foreach dir,$(PATH_DIR) $(CHECK_TOP_DIR),$(addprefix $(dir)/,final.odb final.def final.v final.gds))
 
 # The merged top GDS carries the date of its merge, so its hash changes with every merge. No report reads it.
-REPORT_UNREAD = $(TOP_DIR)/final.gds
+REPORT_UNREAD = $(CHECK_TOP_DIR)/final.gds
 
 # The specification's supply, and its static drop limit for both levels at 1.25 times the workload
 SUPPLY_VOLTS = 1.2
@@ -42,10 +44,10 @@ reports: report-signoff
 # Make the whole sign-off of each level again where its run did not read the final databases as they stand
 report-signoff: $(REPORT_FINALS)
 	@mkdir -p $(REPORT_DIR)
-	for level in $(REPORT_LEVELS); do \
-		python3 checks/signoff_current.py --run $(SIGNOFF_DIR)/$$level --skip $(REPORT_UNREAD) || \
-			$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level || exit 1; \
-		python3 checks/signoff_current.py --run $(SIGNOFF_DIR)/$$level --skip $(REPORT_UNREAD) || exit 1; \
+	for config in $(foreach level,$(REPORT_LEVELS),$(report_config_$(level))); do \
+		python3 checks/signoff_current.py --run $(SIGNOFF_DIR)/$$config --skip $(REPORT_UNREAD) || \
+			$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$config || exit 1; \
+		python3 checks/signoff_current.py --run $(SIGNOFF_DIR)/$$config --skip $(REPORT_UNREAD) || exit 1; \
 	done
 
 # Electromigration of each level, and the excerpt for a run record
@@ -61,9 +63,10 @@ report-em:
 
 # Static drop of each rail at both levels, and the top's drop map
 report-ir:
-	python3 checks/ir_drop.py $(foreach level,$(REPORT_LEVELS),--level $(level) $(SIGNOFF_DIR)/$(level) signoff/$(level).toml) \
+	python3 checks/ir_drop.py $(foreach level,$(REPORT_LEVELS),--level $(level) $(SIGNOFF_DIR)/$(report_config_$(level)) \
+		signoff/$(report_config_$(level)).toml) \
 		--power-net VDD --ground-net VSS --supply-volts $(SUPPLY_VOLTS) --load $(IR_LOAD) --limit-pct $(IR_LIMIT_PCT) \
-		--map-level ics_top --def $(SIGNOFF_DIR)/ics_top/layout/final.def --lef $(top_lefs) \
+		--map-level ics_top --def $(SIGNOFF_DIR)/$(TOP_CONFIG)/layout/final.def --lef $(top_lefs) \
 		--map $(REPORT_DIR)/ir_map.json --report $(REPORT_DIR)/ir_drop.rpt
 	$(KLAYOUT) -zz -rd data=$(REPORT_DIR)/ir_map.json -rd out=$(IR_MAP_PNG) \
 		-rd image_width=$(IR_MAP_WIDTH) -rd image_height=$(IR_MAP_HEIGHT) -r checks/ir_map.py
@@ -72,15 +75,15 @@ report-ir:
 # Clock insertion and skew from the clk port over both levels, and the trunk's rule in the routed top
 report-clock:
 	@mkdir -p $(REPORT_DIR)
-	rm -f $(BUILD)/checks/final/clock_tree.rpt $(BUILD)/checks/final/clock_trunk.rpt
+	rm -f $(BUILD)/checks/final$(CHECK_SUFFIX)/clock_tree.rpt $(BUILD)/checks/final$(CHECK_SUFFIX)/clock_trunk.rpt
 	status=0; $(MAKE) --no-print-directory check-clock STAGE=final 2>&1 | tee $(REPORT_DIR)/clock.log || status=1; \
-	{ sed -n '1,10p' $(BUILD)/checks/final/clock_tree.rpt; cat $(BUILD)/checks/final/clock_trunk.rpt; \
+	{ sed -n '1,10p' $(BUILD)/checks/final$(CHECK_SUFFIX)/clock_tree.rpt; cat $(BUILD)/checks/final$(CHECK_SUFFIX)/clock_trunk.rpt; \
 		grep -oE 'clock( trunk)?: .*' $(REPORT_DIR)/clock.log; } > $(REPORT_DIR)/clock.rpt 2> /dev/null; exit $$status
 
 # The bench's memory test runs on the routed netlists of both levels
 report-bist:
-	python3 checks/bench_netlist.py --design designs/ics_top.json --bench-list tb/ics_top_tb.f --rtl $(RTL_DIR) \
-		--top-netlist $(TOP_DIR)/final.v --partition-netlist $(PATH_DIR)/final.v --runs $(BIST_RUNS) \
+	python3 checks/bench_netlist.py --design $(top_design_$(TOP_CONFIG)) --bench-list $(top_bench_list_$(TOP_CONFIG)) \
+		--rtl $(CHECK_TOP_RTL) --top-netlist $(CHECK_TOP_DIR)/final.v --partition-netlist $(PATH_DIR)/final.v --runs $(BIST_RUNS) \
 		--simulator "$(SIM_RUN)" --work $(REPORT_DIR)/bist --timeout $(CHECK_TIMEOUT) --report $(REPORT_DIR)/bist.rpt
 
 # Scan shift through the eleven chains of the routed netlists

@@ -24,8 +24,8 @@ check-floorplan-selftest: $(PATH_DIR)/2_floorplan.def $(PATH_DIR)/3_place.def
 	$(FLOORPLAN_CHECK) $(path_check_inputs) --selftest $(PATH_DIR)/selftest
 
 # Hold the routed levels to the same targets
-check-floorplan-final: $(PATH_DIR)/2_floorplan.def $(PATH_DIR)/final.def $(TOP_DIR)/final.def $(VIEW_LEF)
+check-floorplan-final: $(PATH_DIR)/2_floorplan.def $(PATH_DIR)/final.def $(CHECK_TOP_DIR)/final.def $(VIEW_LEF)
 	$(FLOORPLAN_CHECK) ics_path --settings flow/ics_path/settings.tcl --floorplan $(PATH_DIR)/2_floorplan.def \
 		--placed $(PATH_DIR)/final.def --chains $(PATH_DIR)/scan_chains.txt
-	$(FLOORPLAN_CHECK) ics_top --settings flow/ics_top/settings.tcl --placed $(TOP_DIR)/final.def \
-		--chains $(TOP_DIR)/scan_chains.txt --lef $(VIEW_LEF)
+	$(FLOORPLAN_CHECK) ics_top --settings flow/ics_top/settings.tcl --placed $(CHECK_TOP_DIR)/final.def \
+		--chains $(CHECK_TOP_DIR)/scan_chains.txt --lef $(VIEW_LEF)
