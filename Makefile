@@ -11,6 +11,26 @@ BUILD ?= build
 RTL_DIR ?= rtl
 PATH_DIR := $(BUILD)/ics_path
 TOP_DIR := $(BUILD)/ics_top
+RX_CLIP_DIR := $(BUILD)/ics_top_rx_clip
+RX_CLIP_SRC := $(BUILD)/eco/rx_clip
+
+# The top that the project's checks and reports read: the frozen one (ics_top) or the receive clip ECO
+# (ics_top_rx_clip), each with its folder, RTL, design description and bench list
+TOP_CONFIG ?= ics_top
+top_dir_ics_top = $(TOP_DIR)
+top_dir_ics_top_rx_clip = $(RX_CLIP_DIR)
+top_rtl_ics_top = $(RTL_DIR)
+top_rtl_ics_top_rx_clip = $(RX_CLIP_SRC)/rtl
+top_design_ics_top = designs/ics_top.json
+top_design_ics_top_rx_clip = designs/ics_top_rx_clip.json
+top_bench_list_ics_top = tb/ics_top_tb.f
+top_bench_list_ics_top_rx_clip = $(RX_CLIP_SRC)/ics_top_tb.f
+top_suffix_ics_top =
+top_suffix_ics_top_rx_clip = -rx-clip
+CHECK_TOP_DIR = $(top_dir_$(TOP_CONFIG))
+CHECK_TOP_RTL = $(top_rtl_$(TOP_CONFIG))
+CHECK_SUFFIX = $(top_suffix_$(TOP_CONFIG))
+$(if $(top_dir_$(TOP_CONFIG)),,$(error TOP_CONFIG is ics_top or ics_top_rx_clip, not '$(TOP_CONFIG)'))
 
 # Hand-off between levels
 PATH_NETLIST := $(PATH_DIR)/synth.v
@@ -97,6 +117,7 @@ include checks/em.mk
 include checks/decks.mk
 include checks/reports.mk
 include eco/rx_clip/rx_clip.mk
+include flow/eco/rx_clip.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
 equiv-path-place: $(PATH_DIR)/equiv-place/passed
@@ -153,7 +174,8 @@ signoff-early-top: $(TOP_DIR)/3_place.def
 ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
 	@echo "ci: all checks passed"
 
-# Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
+# Whole sign-off: both levels to GDS and the receive clip ECO on the top, the sign-off command on each, then the
+# project's own checks, on the ECO's database too.
 # Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_JOBS ?= -j $(THREADS)
 SIGNOFF_STEPS = \
@@ -165,7 +187,14 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory check-xprop STAGE=final" \
 	"$(MAKE) --no-print-directory check-floorplan-final" \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_path" \
-	"$(MAKE) --no-print-directory check-em LEVEL=ics_top"
+	"$(MAKE) --no-print-directory check-em LEVEL=ics_top" \
+	"$(MAKE) --no-print-directory final-rx-clip" \
+	"$(SIGNOFF) run signoff/ics_top_rx_clip.toml $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ics_top_rx_clip" \
+	$(foreach check,flat-timing clock scan-shift xprop,"$(MAKE) --no-print-directory check-$(check) STAGE=final $(RX_CLIP_CHECK)") \
+	"$(MAKE) --no-print-directory check-floorplan-final $(RX_CLIP_CHECK)" \
+	"$(MAKE) --no-print-directory check-em LEVEL=ics_top $(RX_CLIP_CHECK)" \
+	"$(MAKE) --no-print-directory report-ir $(RX_CLIP_CHECK)"
+RX_CLIP_CHECK = TOP_CONFIG=ics_top_rx_clip
 
 .PHONY: signoff
 signoff: final-path final-top
@@ -190,32 +219,35 @@ readme-picture: $(TOP_DIR)/final.gds $(PATH_DIR)/final.gds
 	$(GDS_PICTURE) -rd gds=$(PATH_DIR)/final.gds -rd width=1000 -rd height=1000 -rd out=doc/images/ics_path_final.png
 	@test -s doc/images/ics_top_final.png && test -s doc/images/ics_path_final.png
 
-# Hand-off views for chip integration, rebuilt from the routed databases
+# Hand-off views for chip integration, rebuilt from the routed databases: the top of release 1.1, which is the
+# receive clip ECO, and the partition
+HANDOFF_CONFIG ?= ics_top_rx_clip
+HANDOFF_TOP_DIR = $(top_dir_$(HANDOFF_CONFIG))
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_REPORTS := $(BUILD)/checks/handoff
 TOP_VIEWS_SDC := constraints/ics_top.views.sdc
-TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_DIR := $(HANDOFF_TOP_DIR)/views
 TOP_VIEW_LIBS := $(foreach corner,$(view_corners),$(TOP_VIEW_DIR)/ics_top_$(corner).lib)
 top_view_libs = $(PLATFORM_DIR)/lib/$(view_cells_$(1)).lib \
 	$(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(view_srams_$(1)).lib) $(VIEW_DIR)/ics_path_$(1).lib
-top_view_env = DESIGN=ics_top DESIGN_DIR=flow/ics_top OUT=$(TOP_DIR) STAGE=final RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES)
+top_view_env = DESIGN=ics_top DESIGN_DIR=flow/ics_top OUT=$(HANDOFF_TOP_DIR) STAGE=final RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES)
 
 # The final stage extracts each level once and writes it at every corner
-$(TOP_DIR)/final.spef $(TOP_DIR)/final.slow.spef $(TOP_DIR)/final.fast.spef: $(TOP_DIR)/final.odb
+$(HANDOFF_TOP_DIR)/final.spef $(HANDOFF_TOP_DIR)/final.slow.spef $(HANDOFF_TOP_DIR)/final.fast.spef: $(HANDOFF_TOP_DIR)/final.odb
 $(PATH_DIR)/final.spef $(PATH_DIR)/final.slow.spef $(PATH_DIR)/final.fast.spef: $(PATH_DIR)/final.odb
 
-$(TOP_VIEW_DIR)/views.stamp: $(TOP_DIR)/final.odb $(view_files) FORCE
-	$(call content_stamp,$(TOP_DIR)/final.odb $(TOP_VIEWS_SDC) flow/ics_top/settings.tcl flow/common/abstract.tcl \
+$(TOP_VIEW_DIR)/views.stamp: $(HANDOFF_TOP_DIR)/final.odb $(view_files) FORCE
+	$(call content_stamp,$(HANDOFF_TOP_DIR)/final.odb $(TOP_VIEWS_SDC) flow/ics_top/settings.tcl flow/common/abstract.tcl \
 		flow/common/setup.tcl flow/common/parasitics.tcl $(foreach corner,$(view_corners),$(call top_view_libs,$(corner))),$(PNR_RUN) $(top_view_env))
 
 $(TOP_VIEW_DIR)/ics_top.lef: $(TOP_VIEW_DIR)/views.stamp
-	$(top_view_env) VIEW=lef LIBS= $(PNR_RUN) -log $(TOP_DIR)/logs/views_lef.log flow/common/abstract.tcl
+	$(top_view_env) VIEW=lef LIBS= $(PNR_RUN) -log $(HANDOFF_TOP_DIR)/logs/views_lef.log flow/common/abstract.tcl
 
 # Write each corner in a session of its own, because with several corners loaded every view takes the slow
 # clock-to-output
 $(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/ics_top_%.lib: $(TOP_VIEW_DIR)/views.stamp
 	$(top_view_env) VIEW=$* SDC=$(TOP_VIEWS_SDC) LIBS="$(call top_view_libs,$*)" $(PNR_RUN) \
-		-log $(TOP_DIR)/logs/views_$*.log flow/common/abstract.tcl
+		-log $(HANDOFF_TOP_DIR)/logs/views_$*.log flow/common/abstract.tcl
 
 # Copy each view under its hand-off name, and stop on an empty one
 define handoff_copy
@@ -228,18 +260,18 @@ HANDOFF_FILES += $(HANDOFF_DIR)/$1
 endef
 
 HANDOFF_FILES :=
-$(eval $(call handoff_copy,ics_top.gds,$(TOP_DIR)/final.gds))
+$(eval $(call handoff_copy,ics_top.gds,$(HANDOFF_TOP_DIR)/final.gds))
 $(eval $(call handoff_copy,ics_top.lef,$(TOP_VIEW_DIR)/ics_top.lef))
 $(foreach corner,$(view_corners),$(eval $(call handoff_copy,ics_top_$(corner).lib,$(TOP_VIEW_DIR)/ics_top_$(corner).lib)))
-$(eval $(call handoff_copy,ics_top.v,$(TOP_DIR)/final.v))
-$(foreach corner,slow fast,$(eval $(call handoff_copy,ics_top_$(corner).spef,$(TOP_DIR)/final.$(corner).spef)))
+$(eval $(call handoff_copy,ics_top.v,$(HANDOFF_TOP_DIR)/final.v))
+$(foreach corner,slow fast,$(eval $(call handoff_copy,ics_top_$(corner).spef,$(HANDOFF_TOP_DIR)/final.$(corner).spef)))
 $(eval $(call handoff_copy,ics_path.lef,$(VIEW_LEF)))
 $(foreach corner,$(view_corners),$(eval $(call handoff_copy,ics_path_$(corner).lib,$(VIEW_DIR)/ics_path_$(corner).lib)))
 $(eval $(call handoff_copy,ics_path.v,$(PATH_DIR)/final.v))
 $(foreach corner,slow fast,$(eval $(call handoff_copy,ics_path_$(corner).spef,$(PATH_DIR)/final.$(corner).spef)))
 
 # Each level's folder and its Liberty at a corner, the partition's own views included at the top
-handoff_dir_ics_top = $(TOP_DIR)
+handoff_dir_ics_top = $(HANDOFF_TOP_DIR)
 handoff_dir_ics_path = $(PATH_DIR)
 handoff_libs_ics_top = $(call top_view_libs,$1)
 handoff_libs_ics_path = $(call view_libs,$1)
@@ -332,11 +364,11 @@ DOC_TABLE_INPUTS = $(EXCEPTION_REPORTS) $(HANDOFF_DIR)/ics_top.lef $(HANDOFF_SLA
 doc-tables: $(DOC_TABLE_INPUTS)
 	python3 flow/handoff/doc_tables.py --run "$(RUN)" --commit "$(RUN_COMMIT)" \
 		--doc doc/constraints.rst --doc doc/integration.rst \
-		--lef $(HANDOFF_DIR)/ics_top.lef --config signoff/ics_top.toml --limits signoff/ics_top.limits.toml \
-		--signoff $(BUILD)/signoff/ics_top/report.json --signoff-path $(BUILD)/signoff/ics_path/report.json \
-		--ir $(BUILD)/signoff/ics_top/ir --clock $(BUILD)/checks/final/clock_tree.rpt \
-		--em ics_top=$(BUILD)/checks/em/ics_top.rpt --em ics_path=$(BUILD)/checks/em/ics_path.rpt \
+		--lef $(HANDOFF_DIR)/ics_top.lef --config signoff/$(HANDOFF_CONFIG).toml --limits signoff/ics_top.limits.toml \
+		--signoff $(BUILD)/signoff/$(HANDOFF_CONFIG)/report.json --signoff-path $(BUILD)/signoff/ics_path/report.json \
+		--ir $(BUILD)/signoff/$(HANDOFF_CONFIG)/ir --clock $(BUILD)/checks/final$(top_suffix_$(HANDOFF_CONFIG))/clock_tree.rpt \
+		--em ics_top=$(BUILD)/checks/em/$(HANDOFF_CONFIG).rpt --em ics_path=$(BUILD)/checks/em/ics_path.rpt \
 		--budgets func=$(HANDOFF_REPORTS)/ics_top.func.budgets --budgets shift=$(HANDOFF_REPORTS)/ics_top.shift.budgets \
 		$(foreach report,$(EXCEPTION_REPORTS),--exceptions $(basename $(notdir $(report)))=$(report)) \
-		--chains $(TOP_DIR)/scan_chains.txt $(PATH_DIR)/scan_chains.txt --netlist $(TOP_DIR)/final.v \
+		--chains $(HANDOFF_TOP_DIR)/scan_chains.txt $(PATH_DIR)/scan_chains.txt --netlist $(HANDOFF_TOP_DIR)/final.v \
 		$(foreach report,$(HANDOFF_SLACK_REPORTS),--slack $(report))

@@ -85,3 +85,31 @@ reason = "scan chains are stitched after the first global placement"
 [power]
 sources.VDD = [["TopMetal2", 120.455, 1596.0], ["TopMetal2", 602.28, 1596.0], ["TopMetal2", 1084.105, 1596.0], ["TopMetal2", 1565.93, 1596.0], ["TopMetal2", 2047.75, 1596.0]]
 sources.VSS = [["TopMetal2", 361.37, 1596.0], ["TopMetal2", 843.19, 1596.0], ["TopMetal2", 1325.015, 1596.0], ["TopMetal2", 1806.84, 1596.0], ["TopMetal2", 2288.665, 1596.0]]
+
+# The ECO starts from the routed release 1.0 top, so it keeps that top's ports, pins, outline, placement and clock
+# tree. The two new flags are scan flops on the clock leaf of the receive port registers beside them. Fillers are
+# not listed: the frozen check does not count them, and names them as matching no change when they are.
+[frozen]
+start = "build/ics_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_registers.rx_clip_sticky*"]
+reason = "the two RX_CLIP flags are new flops that join an existing clock leaf"
+
+# No cell of release 1.0 moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# About 40 cells of logic, with room for hold padding, and no fillers
+[[goal]]
+figure = "cells_added"
+max = 80
+
+# At most 25 ps taken from release 1.0's worst setup slack (+0.175 ns) and hold slack (+0.093 ns)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.150
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.068

@@ -2,8 +2,6 @@
 # The copy lives in $(RX_CLIP_SRC) with the layout of the project's root (rtl/, tb/), so that the bench's own file
 # list reads there as it does at the root.
 
-RX_CLIP_SRC := $(BUILD)/eco/rx_clip
-RX_CLIP_DIR := $(BUILD)/ics_top_rx_clip
 RX_CLIP_RTL_DIR := $(RX_CLIP_SRC)/rtl
 RX_CLIP_PATCHES := $(wildcard eco/rx_clip/*.patch)
 RX_CLIP_FROZEN := $(sort $(wildcard rtl/* tb/*.sv tb/*.f tb/*.py tb/models/* tb/monitors/*))
@@ -22,6 +20,7 @@ $(RX_CLIP_SRC)/patched: $(RX_CLIP_SRC)/src.stamp
 	cp -r rtl tb $(RX_CLIP_SRC)/
 	$(foreach patch,$(RX_CLIP_PATCHES),patch -p1 -F0 -N --no-backup-if-mismatch -d $(RX_CLIP_SRC) < $(patch) &&) true
 	@if find $(RX_CLIP_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rx_clip: a patch left rejects" >&2; exit 1; fi
+	sed -e 's#^\(-y \|+incdir+\)\?\(rtl\|tb/\)#\1$(RX_CLIP_SRC)/\2#' $(RX_CLIP_SRC)/tb/ics_top_tb.f > $(RX_CLIP_SRC)/ics_top_tb.f
 	touch $@
 
 # Synthesize the patched top with the partition as a hardened block, as the frozen top is
