@@ -219,9 +219,10 @@ readme-picture: $(TOP_DIR)/final.gds $(PATH_DIR)/final.gds
 	$(GDS_PICTURE) -rd gds=$(PATH_DIR)/final.gds -rd width=1000 -rd height=1000 -rd out=doc/images/ics_path_final.png
 	@test -s doc/images/ics_top_final.png && test -s doc/images/ics_path_final.png
 
-# Hand-off views for chip integration, rebuilt from the routed databases: the top of release 1.1, which is the
-# receive clip ECO, and the partition
-HANDOFF_CONFIG ?= ics_top_rx_clip
+# Hand-off views for chip integration, rebuilt from the routed databases of the partition and of the top that
+# HANDOFF_CONFIG names: the frozen top of release 1.0 (ics_top), or the receive clip ECO of release 1.1
+# (ics_top_rx_clip)
+HANDOFF_CONFIG ?= ics_top
 HANDOFF_TOP_DIR = $(top_dir_$(HANDOFF_CONFIG))
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_REPORTS := $(BUILD)/checks/handoff

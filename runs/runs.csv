@@ -69,3 +69,9 @@ em-4-x,ics_top,a5a2d44+trial,final,-0.004,-0.005,,0,0,,26335,TopMetal2 crossings
 em-5,ics_top,a77fdb3,signoff,,,,,,,,check-em on the release-6 runs; solve with the kit's abstracts equals the drop run's currents; each supply pin as its rail: PASS 92.2% (south margin VSS rail); drop run's own currents 100.6% recorded; partition 54.0% (78.0% recorded)
 release-7,ics_path,a77fdb3,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff and reports; PASS (29 passed); same layout and figures as release-6; EM PASS 54.0% with each supply pin as its rail
 release-7,ics_top,a77fdb3,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; make signoff 0 steps failed; same GDS checksum as release 1.0; PASS (30 passed); EM PASS 92.2% with each supply pin as its rail (100.6% on the drop run's currents recorded; tool item em-top)
+eco-rx-clip-1-t1,ics_top_rx_clip,8fab034 (earlier scripts),final,-0.208,-0.208,0.106,,0,,26870,receive clip ECO; cells at the centre of what they join; whole design routed; 48 cells added; 577 nets changed; flow report
+eco-rx-clip-1-t2,ics_top_rx_clip,8fab034 (earlier scripts),final,-1.159,-1.549,0.105,,0,,26878,repair on placement estimates (8 buffers); whole design routed; 750 nets changed; flow report
+eco-rx-clip-1-t3,ics_top_rx_clip,8fab034 (earlier scripts),final,-3.229,-4.024,0.104,,0,,26878,touched nets routed with the rest held; 174 nets changed; set path unbuffered; flow report
+eco-rx-clip-1-t4,ics_top_rx_clip,8fab034 (earlier scripts),final,-0.761,-0.977,0.102,,0,,26910,400 um wire bound and setup repair (40 buffers); touched nets routed; 282 nets; 88 cells added; flow report
+eco-rx-clip-1-t5,ics_top_rx_clip,8fab034,final,-5.912,-155.499,0.103,,0,,26912,status cells gathered; 42 buffers; touched nets routed; 254 nets; crossing nets detoured; 90 cells added; flow report
+eco-rx-clip-1-t6,ics_top_rx_clip,8fab034 (route step of t1),final,0.226,0,0.105,,0,,26912,as t5 with the whole design routed; 1071 nets changed; 90 cells added; two nets at 0.30 and 0.32 pF; flow report
