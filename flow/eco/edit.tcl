@@ -5,6 +5,7 @@ source $common_dir/parasitics.tcl
 
 # Plain registers of the synthesized netlist become their scan twins
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set port_registers {u_receive.port*}
 
 # Read the signed-off database and the netlist difference
 read_db $::env(START_ODB)
@@ -114,15 +115,15 @@ proc aim_cells {cells rounds} {
     global aims
     for {set round 0} {$round < $rounds} {incr round} {
         foreach inst $cells {
+            if {$inst in $::new_registers} {
+                continue
+            }
             set sum_x 0.0
             set sum_y 0.0
             set count 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 24} {
-                    continue
-                }
-                if {$inst in $::new_registers && [[$iterm getMTerm] getName] eq "D"} {
                     continue
                 }
                 foreach other [$net getITerms] {
@@ -147,9 +148,46 @@ proc aim_cells {cells rounds} {
     }
 }
 
-# Aim the registers at the status logic that they join, leaving their set inputs from the west edge out, so that
-# the long wires are the two set nets
+# Aim each new register at the receive port registers of its branch, whose clock leaves it joins, and the other
+# cells at the middle of what they join
 set aims [dict create]
+foreach inst $new_registers {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set seen [dict create]
+    set queue [list [[$inst findITerm D] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        if {$driver_inst in $new_insts && $driver_inst ni $new_registers} {
+            foreach iterm [$driver_inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend queue [$iterm getNet]
+                }
+            }
+        } elseif {[string match $port_registers [$driver_inst getName]]} {
+            lassign [center $driver_inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "eco: [$inst getName] is set by no receive port register"
+    }
+    dict set aims $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    puts [format "eco: %s aimed at %d port registers around (%.1f, %.1f)" [$inst getName] $count \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
 aim_cells $new_insts 20
 foreach inst $new_insts {
     if {![dict exists $aims $inst]} {
@@ -193,8 +231,8 @@ foreach inst $new_insts {
 puts "eco: $swapped inputs moved to an equal net with a nearer driver"
 aim_cells $new_insts 20
 
-# Gather the cells that do not sit at the receive port registers into one cluster at their status logic, so that the
-# long wires are the two set nets alone
+# Gather the cells that do not sit at the west edge into one cluster at the status logic that they join, so that
+# the long wires are the flags and their clears alone
 set west_limit 400.0
 set status_cells {}
 set sum_x 0.0
@@ -255,8 +293,70 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Find the free span nearest to an aim, in rows of the cell's height, and return row y, x and the fillers there
-proc nearest_span {width aim_x aim_y} {
+# Note where the wiring of other nets runs on the layers of the cells' pins, by row, so that the new cells can be
+# put where no wire crosses them and no net has to be routed again for their pins
+set pin_layers {Metal1 Via1 Metal2}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set row_origin [tcl::mathfunc::min {*}[dict keys $rows]]
+set blocked [dict create]
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set layer [[[$shape getTechVia] getBottomLayer] getName]
+            if {$layer eq "Metal2"} {
+                set layer Via1
+            }
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $pin_layers} {
+            continue
+        }
+        set box [$shape getBox]
+        set first [expr {max(0, ([$box yMin] - $row_origin) / $row_height)}]
+        set last [expr {([$box yMax] - $row_origin - 1) / $row_height}]
+        for {set row $first} {$row <= $last} {incr row} {
+            dict lappend blocked [expr {$row_origin + $row * $row_height}] [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+dict for {row_y spans} $blocked {
+    dict set blocked $row_y [lsort -integer -index 0 $spans]
+}
+
+# Cut a run of free sites where wires cross it
+proc clear_parts {row_y start end} {
+    global blocked
+    if {![dict exists $blocked $row_y]} {
+        return [list [list $start $end]]
+    }
+    set parts {}
+    foreach span [dict get $blocked $row_y] {
+        lassign $span low high
+        if {$high <= $start || $low >= $end} {
+            continue
+        }
+        if {$low > $start} {
+            lappend parts [list $start $low]
+        }
+        set start [expr {max($start, $high)}]
+    }
+    if {$end > $start} {
+        lappend parts [list $start $end]
+    }
+    return $parts
+}
+
+# Find the free span nearest to an aim, in rows of the cell's height, where no wire crosses it if clean is set, and
+# return row y and x
+proc nearest_span {width aim_x aim_y clean} {
     global fillers_by_row rows dbu
     set best {}
     set best_distance 1e30
@@ -272,14 +372,20 @@ proc nearest_span {width aim_x aim_y} {
         set index 0
         set count [llength $fillers]
         while {$index < $count} {
-            set start [lindex $fillers $index 0]
-            set end [lindex $fillers $index 1]
+            set run_start [lindex $fillers $index 0]
+            set run_end [lindex $fillers $index 1]
             set last $index
-            while {$last + 1 < $count && [lindex $fillers [expr {$last + 1}] 0] == $end} {
+            while {$last + 1 < $count && [lindex $fillers [expr {$last + 1}] 0] == $run_end} {
                 incr last
-                set end [lindex $fillers $last 1]
+                set run_end [lindex $fillers $last 1]
             }
-            if {$end - $start >= $width} {
+            set index [expr {$last + 1}]
+            set parts [expr {$clean ? [clear_parts $row_y $run_start $run_end] : [list [list $run_start $run_end]]}]
+            foreach part $parts {
+                lassign $part start end
+                if {$end - $start < $width} {
+                    continue
+                }
                 set x [expr {min(max($aim_x - $width / 2, $start), $end - $width)}]
                 set x [expr {$row_x_min + (($x - $row_x_min) / $site_width) * $site_width}]
                 if {$x < $start} {
@@ -293,7 +399,6 @@ proc nearest_span {width aim_x aim_y} {
                     }
                 }
             }
-            set index [expr {$last + 1}]
         }
     }
     return $best
@@ -309,9 +414,15 @@ proc place_on_spans {cells} {
     foreach inst $order {
         set width [[$inst getMaster] getWidth]
         lassign [dict get $aims $inst] aim_x aim_y
-        set span [nearest_span $width $aim_x $aim_y]
+        set span [nearest_span $width $aim_x $aim_y 1]
         if {$span eq ""} {
-            error "eco: no free span for [$inst getName]"
+            error "eco: no free span without crossing wires for [$inst getName]"
+        }
+        lassign $span row_y x
+        set distance [expr {(abs($row_y - $aim_y * $::dbu) + abs($x - $aim_x * $::dbu)) / $::dbu}]
+        if {$distance > $::clean_reach} {
+            set span [nearest_span $width $aim_x $aim_y 0]
+            incr ::crossed
         }
         lassign $span row_y x
         set kept {}
@@ -330,8 +441,10 @@ proc place_on_spans {cells} {
         $inst setPlacementStatus PLACED
     }
 }
+set clean_reach 60.0
+set crossed 0
 place_on_spans $new_insts
-puts "eco: [llength $new_insts] cells placed, [llength $removed_fillers] fillers removed under them"
+puts "eco: [llength $new_insts] cells placed, [llength $removed_fillers] fillers removed under them, $crossed of them where wires cross"
 
 # Join each new register to the clock leaf of the nearest register of the clk chains that has room on it
 set chains [open $::env(SCAN_CHAINS)]
@@ -475,15 +588,15 @@ foreach line $listing {
 }
 close $out_chains
 
-# Buffer the new long nets where they break the slew, capacitance or fanout limits or run over 400 um, and mend
+# Buffer the new long nets where they break the slew, capacitance or fanout limits or run over 800 um, and mend
 # their setup, leaving every existing cell as it is. Placement estimates miss the detours that the long nets take
 # once routed, so the wire length bounds them too. Place the buffers like the other new cells.
-set eco_wire_length 400
+set eco_wire_length 800
 estimate_parasitics -placement
 set existing [dict create]
 set untouched {}
 foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set existing [$inst getName] [list [$inst getLocation] [$inst getOrient]]
     if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend untouched $inst
@@ -511,10 +624,10 @@ set widths [dict create]
 foreach inst $new_insts {
     dict set widths $inst [[$inst getMaster] getWidth]
 }
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 repair_design -max_wire_length $eco_wire_length
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 set buffers {}
 foreach inst [$block getInsts] {
     if {![dict exists $existing [$inst getName]]} {
@@ -523,6 +636,22 @@ foreach inst [$block getInsts] {
         dict set aims $inst [list $x $y]
     }
 }
+
+# The repair makes room for its buffers by shifting the cells beside them, fillers too, so put every cell back
+set restored 0
+dict for {name place} $existing {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: the repair removed $name"
+    }
+    lassign $place location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+puts "eco: $restored cells that the repair shifted put back in their places"
 foreach object $untouched {
     $object setDoNotTouch 0
 }
@@ -563,9 +692,6 @@ foreach net $changed_nets {
 
 # Route again too the nets whose wires on the lowest layers cross a new cell, since they block its pins. They were
 # laid over fillers.
-set pin_layers {Metal1 Via1 Metal2}
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set covered [dict create]
 foreach inst $new_insts {
     set box [$inst getBBox]

@@ -77,6 +77,8 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A net with a non-default rule, such as the clock trunk's double spacing, keeps it as a wider obstruction
+    set wide_spacing [expr {[$net getNonDefaultRule] ne "NULL"}]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         $walker begin $wire
@@ -103,8 +105,11 @@ foreach net [$block getNets] {
                 }
             } else {
                 set box [$shape getBox]
-                odb::dbObstruction_create $block [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-                note_owner [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]
+                set layer [$shape getTechLayer]
+                set grow [expr {$wide_spacing ? [$layer getSpacing] : 0}]
+                odb::dbObstruction_create $block $layer [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+                note_owner $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]
                 incr shapes
             }
         }
