@@ -238,6 +238,14 @@ The count holds where no clk edge falls within 0.3 ns of P. In silicon a
 synchronizer can take one cycle more, so software must not rely on it. The
 testbench uses it to place reads to the cycle.
 
+The bus side also refuses every access, to any register, until it has seen
+the sweep end. It learns of the end through a synchronizer, up to 20 clk
+cycles after the sweep's last cycle, so an access that starts in that span
+ends with PSLVERR before it reaches the sample side, and changes nothing.
+The first access that the bus side takes after rst_n or after BIST is
+therefore served as above, with its sample edge at least one edge after the
+sweep's last cycle.
+
 Register map
 ------------
 
@@ -332,9 +340,10 @@ DONE from B+2,587 on. An access to STATUS, BLOCKS or BIST ends with PSLVERR
 when its sample edge lies from B+2,589 to B+2,844, because the sweep then
 runs in the cycle before it. A coefficient access ends with PSLVERR when BUSY
 or the sweep is set in the cycle that begins at its sample edge, or the
-sweep runs in the cycle before it. ID and the settings registers are refused
-during the sweep too, but the bus side learns of the sweep through a
-synchronizer, so that span can start and end up to 20 cycles later.
+sweep runs in the cycle before it. Every register is refused by the bus side
+too while its synchronized view of the sweep is set (Access timing), so for
+ID and the settings registers, and at the end of the sweep for every
+register, the span can start and end up to 20 cycles later.
 
 The canceller keeps running during BIST. out* follow the receive stream and
 blocks are counted, but no solve or broadcast starts in a block that begins
