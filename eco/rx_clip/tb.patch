@@ -1,5 +1,5 @@
 --- a/tb/README.rst
-+++ b/tb/README.rst
++++ inter/tb/README.rst
 @@ -144,6 +144,69 @@
  All twelve runs take about 3 s together in Verilator, and a build takes
  about 15 s on two threads.
@@ -71,7 +71,7 @@
  ------
  
 --- a/tb/ics_top_tb.sv
-+++ b/tb/ics_top_tb.sv
++++ inter/tb/ics_top_tb.sv
 @@ -212,6 +212,10 @@
    logic seen_error = 1'b0;
    bit reset_answer_owed = 1'b0;
@@ -125,7 +125,7 @@
        bus_edges++;
        drive_bus_reset(fell);
        if (presetn)
-@@ -818,4 +830,642 @@
+@@ -818,4 +830,701 @@
      end
    end
  
@@ -156,6 +156,7 @@
 +  localparam int CLIP_WATCHDOG = 100000;
 +  localparam int BIST_CYCLES = 2587;
 +  localparam int BIST_SWEEP = 256;
++  localparam int SWEEP_LAG = 20;
 +
 +  int clip_start = 0;
 +  longint clk_period_ps = 0;
@@ -598,14 +599,96 @@
 +    end
 +  endtask
 +
++  // Place a STATUS access lag edges after F, the end of the sweep's last cycle. It must end with PSLVERR at lag 0
++  // and may do so until the bus side has seen the sweep end; once taken, a read must return want under mask.
++  task automatic sweep_access(input bit write, input int lag, input longint setup_time, input logic [31:0] want,
++                              input logic [31:0] mask, input string what, output bit taken);
++    logic [31:0] data;
++    logic error;
++    string kind;
++
++    kind = "read";
++    if (write)
++      kind = "write";
++    while (now_ps() < setup_time)
++      @(negedge pclk);
++    if (now_ps() != setup_time)
++      abort_run($sformatf("%s: missed the planned start of the access", what));
++    clip_access(write, STATUS_ADDRESS, STICKY, 0, data, error);
++    $display("cycle %0d: %s, %s at F+%0d: 0x%08h, %s", cycle, what, kind, lag, data, error ? "PSLVERR" : "OKAY");
++    taken = error === 1'b0;
++    if (error !== 1'b0 && error !== 1'b1)
++      fail($sformatf("%s: access at F+%0d ended with apb_pslverr %b", what, lag, error));
++    else if (taken && lag == 0)
++      fail($sformatf("%s: access at F, inside the sweep's last cycle, ended OKAY", what));
++    else if (taken && write)
++      fail($sformatf("%s: write at F+%0d ended OKAY before any read there was taken", what, lag));
++    else if (taken && (data & mask) !== want)
++      fail($sformatf("%s: first read taken, at F+%0d, returned 0x%08h, expected 0x%08h under mask 0x%08h", what, lag,
++                     data, want, mask));
++  endtask
++
++  // Pulse rst_n and place one STATUS access lag edges after F. The flag of the other branch is set beforehand and
++  // full scale comes on both branches while rst_n is low and at R, all of which rst_n must clear. The flag of branch
++  // is set by a full-scale strobe at R+2, inside the sweep, or with after set, by the first strobe after the sweep.
++  task automatic reset_pulse(input int sweep_edges, input int branch, input int lag, input bit after, input bit write,
++                             output bit taken);
++    int rise_edge;
++    int clip_edge;
++    int target;
++    longint setup_time;
++    logic [31:0] flag;
++    logic [31:0] want;
++    string what;
++
++    flag = branch ? CLIP1 : CLIP0;
++    what = $sformatf("%s from a strobe in the sweep", flag_name(branch));
++    if (after)
++      what = $sformatf("%s from a strobe after the sweep", flag_name(branch));
++    place_sample(branch_full(1 - branch));
++    settle();
++    check_status(0, CLIPS & ~flag, STICKY, "flag set before rst_n");
++
++    // Plan R with a strobe on it and a clear start for the access
++    rise_edge = first_strobe_from(cycle + 40);
++    while (!setup_for_edge(rise_edge + sweep_edges + lag, setup_time))
++      rise_edge += SLOT;
++    target = rise_edge + sweep_edges + lag;
++    clip_edge = rise_edge + 2;
++    if (after)
++      while (clip_edge < rise_edge + sweep_edges)
++        clip_edge += SLOT;
++    chosen[rise_edge] = {HIGH, LOW, LOW, HIGH};
++    chosen[rise_edge + 2] = after ? quiet_sample() : branch_full(branch);
++    chosen[clip_edge] = branch_full(branch);
++    want = target > clip_edge ? flag : '0;
++
++    // Pulse rst_n, with the stream moved to R+2
++    while (cycle < rise_edge - 21)
++      @(negedge clk);
++    flood = 2'b11;
++    rst_n = 1'b0;
++    $display("cycle %0d: rst_n low for 20 cycles, full-scale strobes on both branches to R = %0d", cycle, rise_edge);
++    while (cycle < rise_edge - 1)
++      @(negedge clk);
++    rst_n = 1'b1;
++    flood = 2'b00;
++    early_edge = rise_edge + 2;
++    $display("cycle %0d: rst_n released, F = %0d, %s sample at %0d", cycle, rise_edge + sweep_edges,
++             flag_name(branch), clip_edge);
++
++    sweep_access(write, lag, setup_time, want, '1, what, taken);
++    settle();
++    check_status(0, flag, '1, {what, ", after the access"});
++    clear_status(flag);
++  endtask
++
 +  // Resets run
 +  task automatic clip_resets();
 +    int sweep_edges;
 +    int rise_edge;
-+    int edge_cycle;
-+    int target;
-+    longint setup_time;
-+    string what;
++    int lag;
++    bit taken;
 +
 +    // Find the first strobe taken after rst_n, with a strobe at every edge from the rise
 +    $display("cycle %0d: flags set, then rst_n with full-scale strobes while it is low", cycle);
@@ -626,51 +709,27 @@
 +    if (first_out_edge < 0)
 +      abort_run("no out_strobe within 400 cycles of rst_n");
 +    sweep_edges = first_out_edge - LATENCY - rise_edge;
-+    $display("cycle %0d: the first strobe taken after rst_n is at R+%0d, R the first edge after the rise", cycle,
++    $display("cycle %0d: the first strobe taken after rst_n is at F = R+%0d, R the first edge after the rise", cycle,
 +             sweep_edges);
 +    settle();
 +    check_status(0, '0, CLIPS, "flags after rst_n, full scale only while it was low");
 +    clear_status(RX_ERR);
 +
-+    // Pulse rst_n with a flag set, and read at the first sample edge that the access path takes or one before.
-+    // Strobes in the sweep are not checked, so the one at R+2 may leave the stream's phase.
-+    for (int early = 0; early < 2; early++) begin
-+      logic [31:0] flag;
-+      int branch;
++    // Read at F, then at each edge after it until the bus side takes one
++    reset_pulse(sweep_edges, 1, 0, 1'b0, 1'b0, taken);
++    taken = 1'b0;
++    for (lag = 1; lag <= SWEEP_LAG && !taken; lag++)
++      reset_pulse(sweep_edges, lag % 2, lag, lag % 4 >= 2, 1'b0, taken);
++    lag--;
++    if (!taken)
++      fail($sformatf("no STATUS read taken by F+%0d, %0d cycles after the sweep's last cycle", SWEEP_LAG, SWEEP_LAG));
++    else
++      $display("cycle %0d: the first read taken after rst_n is at F+%0d", cycle, lag);
 +
-+      what = early ? "read one edge before the access path takes it" : "read at the first edge the access path takes";
-+      branch = 1 - early;
-+      flag = branch ? CLIP1 : CLIP0;
-+      place_sample(branch_full(1 - branch));
-+      settle();
-+      check_status(0, CLIPS & ~flag, STICKY, "flag set before rst_n");
-+
-+      // Plan R with a strobe on it and a clear sample edge for the read
-+      rise_edge = first_strobe_from(cycle + 40);
-+      while (!setup_for_edge(rise_edge + sweep_edges + 1 - early, setup_time))
-+        rise_edge += SLOT;
-+      target = rise_edge + sweep_edges + 1 - early;
-+      chosen[rise_edge] = {HIGH, LOW, LOW, HIGH};
-+      chosen[rise_edge + 2] = branch_full(branch);
-+      while (cycle < rise_edge - 21)
-+        @(negedge clk);
-+      flood = 2'b11;
-+      rst_n = 1'b0;
-+      $display("cycle %0d: rst_n low for 20 cycles, full-scale strobes on both branches to R = %0d", cycle, rise_edge);
-+      while (cycle < rise_edge - 1)
-+        @(negedge clk);
-+      rst_n = 1'b1;
-+      flood = 2'b00;
-+      early_edge = rise_edge + 2;
-+      $display("cycle %0d: rst_n released, %s sample in the sweep at %0d", cycle, flag_name(branch), rise_edge + 2);
-+      while (now_ps() < setup_time)
-+        @(negedge pclk);
-+      if (now_ps() != setup_time)
-+        abort_run("missed the planned start of the access after rst_n");
-+      check_read(STATUS_ADDRESS, 0, flag, STICKY, $sformatf("%s, sample edge %0d", what, target), early);
-+      settle();
-+      check_status(0, flag, STICKY, "flags after rst_n and a full-scale strobe in the sweep");
-+      clear_status(flag);
++    // Write 1s to STATUS at F+1, which must change nothing
++    if (lag > 1) begin
++      reset_pulse(sweep_edges, 0, 1, 1'b0, 1'b1, taken);
++      reset_pulse(sweep_edges, 1, 1, 1'b0, 1'b1, taken);
 +    end
 +
 +    // Pulse presetn alone, the second time with full scale meanwhile
