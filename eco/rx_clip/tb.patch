@@ -1,5 +1,5 @@
 --- a/tb/README.rst
-+++ inter/tb/README.rst
++++ bb/tb/README.rst
 @@ -144,6 +144,69 @@
  All twelve runs take about 3 s together in Verilator, and a build takes
  about 15 s on two threads.
@@ -71,7 +71,7 @@
  ------
  
 --- a/tb/ics_top_tb.sv
-+++ inter/tb/ics_top_tb.sv
++++ bb/tb/ics_top_tb.sv
 @@ -212,6 +212,10 @@
    logic seen_error = 1'b0;
    bit reset_answer_owed = 1'b0;
@@ -125,7 +125,7 @@
        bus_edges++;
        drive_bus_reset(fell);
        if (presetn)
-@@ -818,4 +830,701 @@
+@@ -818,4 +830,768 @@
      end
    end
  
@@ -153,7 +153,7 @@
 +  localparam longint MARGIN_PS = 300;
 +  localparam int SAMPLE_EDGES = 3;
 +  localparam int GAP_CYCLES = 40;
-+  localparam int CLIP_WATCHDOG = 100000;
++  localparam int CLIP_WATCHDOG = 200000;
 +  localparam int BIST_CYCLES = 2587;
 +  localparam int BIST_SWEEP = 256;
 +  localparam int SWEEP_LAG = 20;
@@ -749,19 +749,66 @@
 +    clear_status(CLIPS);
 +  endtask
 +
++  // Run BIST and place one STATUS access lag edges after F, the end of the sweep that follows it. RX_CLIP0 is set
++  // beforehand and must stay, and a full-scale strobe on branch 1 in the sweep must set RX_CLIP1. RX_ERR is left
++  // out of the check, because a strobe due in the sweep's first cycle may be flagged as missing.
++  task automatic bist_pulse(input int lag, input bit write, output bit placed, output bit taken);
++    int waits;
++    int edge_cycle;
++    int busy_edge;
++    int clip_edge;
++    longint setup_time;
++    bit clear;
++
++    settle();
++    check_status(0, CLIP0, STICKY, "RX_CLIP0 before BIST");
++
++    // Start BIST where the access can land lag edges after F, with no strobe at B+2,587. Both sample edges keep to
++    // the pclk grid, so some lags cannot be reached at the default clk period and are skipped.
++    settle();
++    taken = 1'b0;
++    for (waits = 0; waits < 200; waits++) begin
++      edge_cycle = sample_edge_of(now_ps() + PCLK_PERIOD_PS * waits, clear);
++      if (clear && edge_cycle > cycle + 8 && residue(edge_cycle + 2 + BIST_CYCLES) != 0
++          && setup_for_edge(edge_cycle + 2 + BIST_CYCLES + 1 + BIST_SWEEP + lag, setup_time))
++        break;
++    end
++    placed = waits < 200;
++    if (!placed) begin
++      $display("cycle %0d: no BIST start puts an access at F+%0d", cycle, lag);
++      return;
++    end
++    write_ok(BIST_ADDRESS, 32'h1, waits, "BIST start");
++    busy_edge = edge_cycle + 2;
++    clip_edge = first_strobe_from(busy_edge + BIST_CYCLES + 20);
++    chosen[clip_edge] = sample_with(1, lag % 2, lag % 4 >= 2 ? HIGH : LOW);
++    $display("cycle %0d: BIST runs from edge %0d, F = %0d, RX_CLIP1 sample in the sweep at %0d", cycle, busy_edge,
++             busy_edge + BIST_CYCLES + 1 + BIST_SWEEP, clip_edge);
++
++    sweep_access(write, lag, setup_time, CLIPS, ~RX_ERR, "BIST", taken);
++    settle();
++    check_status(0, CLIPS, ~RX_ERR, "flags after BIST and its sweep");
++    check_read(BIST_ADDRESS, 0, 32'h2, 32'h7, "BIST done");
++    clear_status(CLIP1 | RX_ERR, CLIP0);
++  endtask
++
 +  // BIST run
 +  task automatic clip_bist();
 +    int waits;
 +    int edge_cycle;
 +    int busy_edge;
++    int lag;
++    bit placed;
++    bit taken;
 +
 +    $display("cycle %0d: RX_CLIP0 set before BIST", cycle);
 +    place_sample(branch_full(0));
 +    settle();
 +    check_status(0, CLIP0, STICKY, "RX_CLIP0 before BIST");
 +
++    // Start BIST with no strobe at B+2,587, whose output is not specified
 +    settle();
-+    find_slot(-1, -1, waits, edge_cycle);
++    find_slot(-1, (SLOT - (2 + BIST_CYCLES) % SLOT) % SLOT, waits, edge_cycle);
 +    write_ok(BIST_ADDRESS, 32'h1, waits, "BIST start");
 +    busy_edge = edge_cycle + 2;
 +    $display("cycle %0d: BIST runs from edge %0d", cycle, busy_edge);
@@ -794,7 +841,27 @@
 +    settle();
 +    check_status(0, CLIPS, CLIPS | BIST_BUSY, "flags after BIST and its sweep");
 +    check_read(BIST_ADDRESS, 0, 32'h2, 32'h7, "BIST done");
-+    clear_status(CLIPS | RX_ERR);
++    clear_status(CLIP1 | RX_ERR, CLIP0);
++
++    // Read at F, then at each edge after it until the bus side takes one
++    bist_pulse(0, 1'b0, placed, taken);
++    if (!placed)
++      fail("no BIST start puts a read at F");
++    taken = 1'b0;
++    for (lag = 1; lag <= SWEEP_LAG && !taken; lag++)
++      bist_pulse(lag, 1'b0, placed, taken);
++    lag--;
++    if (!taken)
++      fail($sformatf("no STATUS read taken by F+%0d after BIST, %0d cycles after the sweep's last cycle", SWEEP_LAG,
++                     SWEEP_LAG));
++    else
++      $display("cycle %0d: the first read taken after BIST is at F+%0d", cycle, lag);
++
++    // Write 1s to STATUS at the first edge after F that can be reached, which must change nothing
++    placed = 1'b0;
++    for (int early = 1; early < lag && !placed; early++)
++      bist_pulse(early, 1'b1, placed, taken);
++    clear_status(CLIPS);
 +  endtask
 +
 +  initial begin
