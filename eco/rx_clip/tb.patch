@@ -1,6 +1,6 @@
 --- a/tb/README.rst
-+++ bb/tb/README.rst
-@@ -144,6 +144,69 @@
++++ b/tb/README.rst
+@@ -144,6 +144,91 @@
  All twelve runs take about 3 s together in Verilator, and a build takes
  about 15 s on two threads.
  
@@ -36,13 +36,17 @@
 +                                          sample edge S, writing the flag alone and both flags, then the
 +                                          same race for RX_ERR.
 +``+test=resets +rx_clip=resets``          rst_n with both flags set and full scale on every strobe while it
-+                                          is low and at R, the first edge after it rises. Full scale on one
-+                                          branch at R+2, inside the sweep. A STATUS read with its sample
-+                                          edge at the first edge that the access path takes after the sweep,
-+                                          and one an edge before. presetn alone, twice, with full scale on
-+                                          the sample side during the second.
++                                          is low and at R, the first edge after it rises. Then one rst_n
++                                          pulse for each STATUS read placed after the sweep, with one flag
++                                          set beforehand, full scale on both branches while rst_n is low
++                                          and at R, and full scale on the other branch at R+2, inside the
++                                          sweep, or on the first strobe after it. Two STATUS writes at F+1.
++                                          presetn alone, twice, with full scale on the sample side during
++                                          the second.
 +``+test=bist +rx_clip=bist``              A flag set before BIST and kept through it, full scale during BUSY
-+                                          read at E0 and E0+1, and full scale in the sweep after BIST.
++                                          read at E0 and E0+1, and full scale in the sweep after BIST. Then
++                                          one BIST run for each STATUS read placed after the sweep, and one
++                                          for a STATUS write.
 +========================================  ==================================================================
 +
 +The specification does not give the edge at which an early strobe sets
@@ -50,28 +54,46 @@
 +after an early strobe, and then places the race against that edge. It also
 +fails if RX_ERR reads clear after it has once read set.
 +
-+The first sample edge that the access path takes after rst_n is found in the
-+same way. The resets run puts a strobe on every edge from the rise of rst_n,
-+and the first one that gives an out_strobe, at F, is the first cycle outside
-+the sweep. The cycle that ends at F+1 is then the first one that the
-+sweep leaves free, so a STATUS read with its sample edge at F+1 must end
-+OKAY and one at F with PSLVERR.
++The end of the sweep after rst_n is found in the same way. The resets run
++puts a strobe on every edge from the rise of rst_n, and the first one that
++gives an out_strobe, at F, is the first edge outside the sweep. The sweep's
++last cycle therefore ends at F. After BIST, F is B+2,844.
 +
-+Two of these runs fail on the patched RTL of release 1.1. In the resets
-+run, the read at F+1 ends with PSLVERR before its sample edge, and reads up
-+to F+11 do the same, because the bus side refuses every access until its
-+synchronized copy of the sample side's ready flag rises. The bist run also
-+fails when it is built with the bound monitors (``make bench-rx-clip``),
-+because the partitions' err inputs change in the third cycle of the sweep
-+after BIST, 6 cycles after a frame_slot, which the partition monitor's error
-+check does not accept. Sign-off's bench has no bound monitors and passes
-+that run.
++The bus side refuses every access until it has seen the sweep end, up to
++20 clk cycles after the sweep's last cycle. Both runs place a STATUS read
++at F, which must end with PSLVERR, and then a read at each edge from F+1
++on, each after its own rst_n pulse or BIST run, until one ends OKAY. That
++read must have its sample edge at F+20 at the latest and must return the
++whole STATUS word that the specification gives at that edge. Every read
++before it must end with PSLVERR, and a read after each of them must show
++that nothing changed. A STATUS write of 1s placed at the first edge after
++F that can be reached must also end with PSLVERR and leave the flags set.
++The scan stops at the first read taken, and each edge is tried at one pclk
++phase only, so a later read can still be refused at another phase.
++
++After rst_n every edge can be reached. After BIST, the BIST start and the
++read both keep to the pclk grid, so at the default clk period F+1, F+3,
++F+6, F+9, F+12, F+17 and F+20 cannot be reached and are skipped. RX_ERR
++is left out of the reads after BIST, because a strobe due in the sweep's
++first cycle may be flagged as missing. No strobe is placed at B+2,587,
++whose output is not specified.
++
++All four clip runs pass on the patched RTL of release 1.1. After rst_n the
++first read taken is at F+12, and after BIST at F+13, the first edge after
++F+11 that a read can reach there. The bist run still fails when it is
++built with the bound monitors (``make bench-rx-clip``). In every BIST run
++the partitions' err inputs change at B+2,590, the third cycle of the sweep
++after BIST, 4 or 6 cycles after a frame_slot, and the error check of the
++partition monitor (err must hold for a slot from E2) does not accept that.
++The partition ports give that hold for samples that are taken, and the
++sweep ignores every strobe, so the run stays in and the frozen monitor is
++left as it is. Sign-off's bench has no bound monitors and passes that run.
 +
  Checks
  ------
  
 --- a/tb/ics_top_tb.sv
-+++ bb/tb/ics_top_tb.sv
++++ b/tb/ics_top_tb.sv
 @@ -212,6 +212,10 @@
    logic seen_error = 1'b0;
    bit reset_answer_owed = 1'b0;
