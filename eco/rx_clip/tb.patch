@@ -147,7 +147,7 @@
        bus_edges++;
        drive_bus_reset(fell);
        if (presetn)
-@@ -818,4 +830,768 @@
+@@ -818,4 +830,785 @@
      end
    end
  
@@ -196,6 +196,8 @@
 +  int unspecified_left = 0;
 +  int first_out_edge = -1;
 +  int clip_outputs = 0;
++  int drop_from = -1;
++  int drop_to = -1;
 +
 +  // Round to the nearest falling pclk edge, because reals of this size lose the last ps
 +  function automatic longint now_ps();
@@ -292,6 +294,12 @@
 +      end else if (stream_on && next == stream_next) begin
 +        stream_next += SLOT;
 +      end
++    end
++
++    // Drop strobes on the edges that keep_sweep_clear names, with full scale in their place
++    if (strobe && next >= drop_from && next <= drop_to) begin
++      strobe = 1'b0;
++      sample = {full_value(), full_value(), full_value(), full_value()};
 +    end
 +    rx_strobe = strobe;
 +    tx_strobe = 1'b0;
@@ -771,9 +779,17 @@
 +    clear_status(CLIPS);
 +  endtask
 +
++  // Keep rx strobes off B+2,582 to B+2,588 for a BIST run from busy_edge. A strobe sampled there gives a frame_slot
++  // so late that the crossbar clears err inside its slot in the sweep, or it falls due in the sweep's first cycle.
++  // The strobe that the stream misses there is a strobe error, so RX_ERR must be set after the sweep.
++  function automatic void keep_sweep_clear(input int busy_edge);
++    drop_from = busy_edge + BIST_CYCLES - SLOT + 1;
++    drop_to = busy_edge + BIST_CYCLES + 1;
++  endfunction
++
 +  // Run BIST and place one STATUS access lag edges after F, the end of the sweep that follows it. RX_CLIP0 is set
-+  // beforehand and must stay, and a full-scale strobe on branch 1 in the sweep must set RX_CLIP1. RX_ERR is left
-+  // out of the check, because a strobe due in the sweep's first cycle may be flagged as missing.
++  // beforehand and must stay, and a full-scale strobe on branch 1 in the sweep must set RX_CLIP1. RX_ERR must be
++  // set by the strobe that keep_sweep_clear drops.
 +  task automatic bist_pulse(input int lag, input bit write, output bit placed, output bit taken);
 +    int waits;
 +    int edge_cycle;
@@ -785,14 +801,13 @@
 +    settle();
 +    check_status(0, CLIP0, STICKY, "RX_CLIP0 before BIST");
 +
-+    // Start BIST where the access can land lag edges after F, with no strobe at B+2,587. Both sample edges keep to
-+    // the pclk grid, so some lags cannot be reached at the default clk period and are skipped.
++    // Start BIST where the access can land lag edges after F. Both sample edges keep to the pclk grid, so some lags
++    // cannot be reached at the default clk period and are skipped.
 +    settle();
 +    taken = 1'b0;
 +    for (waits = 0; waits < 200; waits++) begin
 +      edge_cycle = sample_edge_of(now_ps() + PCLK_PERIOD_PS * waits, clear);
-+      if (clear && edge_cycle > cycle + 8 && residue(edge_cycle + 2 + BIST_CYCLES) != 0
-+          && setup_for_edge(edge_cycle + 2 + BIST_CYCLES + 1 + BIST_SWEEP + lag, setup_time))
++      if (clear && edge_cycle > cycle + 8 && setup_for_edge(edge_cycle + 2 + BIST_CYCLES + 1 + BIST_SWEEP + lag, setup_time))
 +        break;
 +    end
 +    placed = waits < 200;
@@ -800,16 +815,17 @@
 +      $display("cycle %0d: no BIST start puts an access at F+%0d", cycle, lag);
 +      return;
 +    end
-+    write_ok(BIST_ADDRESS, 32'h1, waits, "BIST start");
 +    busy_edge = edge_cycle + 2;
++    keep_sweep_clear(busy_edge);
++    write_ok(BIST_ADDRESS, 32'h1, waits, "BIST start");
 +    clip_edge = first_strobe_from(busy_edge + BIST_CYCLES + 20);
 +    chosen[clip_edge] = sample_with(1, lag % 2, lag % 4 >= 2 ? HIGH : LOW);
 +    $display("cycle %0d: BIST runs from edge %0d, F = %0d, RX_CLIP1 sample in the sweep at %0d", cycle, busy_edge,
 +             busy_edge + BIST_CYCLES + 1 + BIST_SWEEP, clip_edge);
 +
-+    sweep_access(write, lag, setup_time, CLIPS, ~RX_ERR, "BIST", taken);
++    sweep_access(write, lag, setup_time, CLIPS | RX_ERR, '1, "BIST", taken);
 +    settle();
-+    check_status(0, CLIPS, ~RX_ERR, "flags after BIST and its sweep");
++    check_status(0, CLIPS | RX_ERR, '1, "flags after BIST and its sweep");
 +    check_read(BIST_ADDRESS, 0, 32'h2, 32'h7, "BIST done");
 +    clear_status(CLIP1 | RX_ERR, CLIP0);
 +  endtask
@@ -828,11 +844,12 @@
 +    settle();
 +    check_status(0, CLIP0, STICKY, "RX_CLIP0 before BIST");
 +
-+    // Start BIST with no strobe at B+2,587, whose output is not specified
++    // Start BIST
 +    settle();
-+    find_slot(-1, (SLOT - (2 + BIST_CYCLES) % SLOT) % SLOT, waits, edge_cycle);
-+    write_ok(BIST_ADDRESS, 32'h1, waits, "BIST start");
++    find_slot(-1, -1, waits, edge_cycle);
 +    busy_edge = edge_cycle + 2;
++    keep_sweep_clear(busy_edge);
++    write_ok(BIST_ADDRESS, 32'h1, waits, "BIST start");
 +    $display("cycle %0d: BIST runs from edge %0d", cycle, busy_edge);
 +
 +    // Send full scale on branch 1 while BUSY
@@ -861,7 +878,7 @@
 +    while (cycle < busy_edge + BIST_CYCLES + BIST_SWEEP + 20)
 +      @(negedge clk);
 +    settle();
-+    check_status(0, CLIPS, CLIPS | BIST_BUSY, "flags after BIST and its sweep");
++    check_status(0, CLIPS | RX_ERR, '1, "flags after BIST and its sweep");
 +    check_read(BIST_ADDRESS, 0, 32'h2, 32'h7, "BIST done");
 +    clear_status(CLIP1 | RX_ERR, CLIP0);
 +
