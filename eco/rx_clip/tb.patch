@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -144,6 +144,91 @@
+@@ -144,6 +144,100 @@
  All twelve runs take about 3 s together in Verilator, and a build takes
  about 15 s on two threads.
  
@@ -13,16 +13,17 @@
 +the ports over, pulses rst_n and drives a directed run of its own. One verdict
 +covers both, and the log says where the case ended and the clip run began.
 +
-+The clip runs give a receive strobe every 6 cycles and no transmit strobe,
-+so every estimate stays zero and each out_strobe must carry its receive
-+sample, sign-extended to 14 bits. Quiet samples lie within -2047 to 2046. In
-+every cycle without a strobe, all four receive inputs are at -2048 or 2047,
-+which must set nothing. STATUS reads and writes are placed to the cycle by
-+the sample edge of the interface specification (section APB, Access timing),
-+which the bench works out from its own clocks, so they hold only at the
-+default clk period. A flag is shown set exactly at E0+1 by two reads on two
-+full-scale samples, one with its sample edge at E0 that must read it clear
-+and one at E0+1 that must read it set.
++The clip runs give a receive strobe every 6 cycles, apart from a short span
++before the sweep after BIST, and no transmit strobe, so every estimate stays
++zero and each out_strobe must carry its receive sample, sign-extended to 14
++bits. Quiet samples lie within -2047 to 2046. In every cycle without a
++strobe, all four receive inputs are at -2048 or 2047, which must set
++nothing. STATUS reads and writes are placed to the cycle by the sample edge
++of the interface specification (section APB, Access timing), which the bench
++works out from its own clocks, so they hold only at the default clk period.
++A flag is shown set exactly at E0+1 by two reads on two full-scale samples,
++one with its sample edge at E0 that must read it clear and one at E0+1 that
++must read it set.
 +
 +========================================  ==================================================================
 +Plusargs                                  Clip run
@@ -73,21 +74,29 @@
 +
 +After rst_n every edge can be reached. After BIST, the BIST start and the
 +read both keep to the pclk grid, so at the default clk period F+1, F+3,
-+F+6, F+9, F+12, F+17 and F+20 cannot be reached and are skipped. RX_ERR
-+is left out of the reads after BIST, because a strobe due in the sweep's
-+first cycle may be flagged as missing. No strobe is placed at B+2,587,
-+whose output is not specified.
++F+6, F+9, F+12, F+17 and F+20 cannot be reached and are skipped.
 +
-+All four clip runs pass on the patched RTL of release 1.1. After rst_n the
-+first read taken is at F+12, and after BIST at F+13, the first edge after
-+F+11 that a read can reach there. The bist run still fails when it is
-+built with the bound monitors (``make bench-rx-clip``). In every BIST run
-+the partitions' err inputs change at B+2,590, the third cycle of the sweep
-+after BIST, 4 or 6 cycles after a frame_slot, and the error check of the
-+partition monitor (err must hold for a slot from E2) does not accept that.
-+The partition ports give that hold for samples that are taken, and the
-+sweep ignores every strobe, so the run stays in and the frozen monitor is
-+left as it is. Sign-off's bench has no bound monitors and passes that run.
++The bist run drops every rx strobe that would fall on edges B+2,582 to
++B+2,588 of one of its BIST runs and drives full scale on all four inputs
++there instead. Two findings of the design review make that span unsafe. By
++finding B-2 (the crossbar clears its error register while the sweep after
++BIST runs), err falls to zero at B+2,590, the third cycle of the sweep. A
++strobe sampled at B+2,582 or later has its frame_slot at most 6 cycles
++before that, so err would change inside the strobe's slot and the error
++check of the bound partition monitor (err must hold for a slot from E2)
++would fail. By finding B-3, a strobe that falls due in the sweep's first
++cycle, B+2,588, may still be flagged as missing, and the frozen cases keep
++strobes off that cycle for this reason. The one strobe that falls due in the
++span and is dropped is a strobe error, so every read after the sweep expects
++RX_ERR set with both flags, and the first read taken must return exactly
++0x61. No check of the run needs a strobe in the span, because the BUSY reads
++come early in BUSY and the full-scale strobe of the sweep comes at least 20
++cycles into it.
++
++All four clip runs pass on the patched RTL of release 1.1, and they also
++pass when you build the bench with the bound monitors
++(``make bench-rx-clip``). After rst_n the first read taken is at F+12, and
++after BIST at F+13, the first edge after F+11 that a read can reach there.
 +
  Checks
  ------
