@@ -1,10 +1,10 @@
 # Layout decks of the kit that sign-off does not run
 
 DECK_LEVELS = ics_path ics_top
-DECK_DIR = $(BUILD)/checks/decks/$(LEVEL)
+DECK_DIR = $(BUILD)/checks/decks/$(LEVEL)$(if $(filter ics_top,$(LEVEL)),$(CHECK_SUFFIX))
 DECK_TIMEOUT ?= 7200
 deck_gds_ics_path = $(PATH_DIR)/final.gds
-deck_gds_ics_top = $(TOP_DIR)/final.gds
+deck_gds_ics_top = $(CHECK_TOP_DIR)/final.gds
 deck_level = $(if $(filter $(DECK_LEVELS),$(LEVEL)),,$(error LEVEL is ics_path or ics_top, not '$(LEVEL)'))
 
 .PHONY: check-density check-antenna-strict
