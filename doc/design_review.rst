@@ -137,30 +137,33 @@ Release 1.1 review
 The plan's section on the receive clip flags, first written as a flag on the
 cancelled output, was reviewed once against the statement of work, the plan
 and the frozen interface specification. The plan carries every fix. The
-bench runs are those of the patched copy (``+test=NAME +rx_clip=NAME``);
-none of the runs and checks below has yet passed in one build, and the
-last column says what stands (``runs/eco-rx-clip-1.rst``).
+bench runs are those of the patched copy (``+test=NAME +rx_clip=NAME``).
+Every run and check named below passed in the clean-clone build of release
+1.1 (``runs/release-8.rst``).
 
 ======  ========  ==============================================  ==============================================  ======================================
 ID      Severity  Failing case                                    Fix                                             Covered by
 ======  ========  ==============================================  ==============================================  ======================================
-CLIP-1  serious   A flag on the output takes the sum bits of the  The flag moves to the receive port registers     ECO sign-off (``ics_top_rx_clip``):
-                  crossbar's add, the critical path, and a        (CLIP-2). The ECO is a netlist difference that  cells added and moved, setup and hold
-                  copied cone loads all 128 estimate nets.        stops at existing nets proved equal.            against release 1.0, equivalence.
-                                                                                                                  Not yet run; the netlist difference
-                                                                                                                  adds 48 cells and loads no estimate
-                                                                                                                  net.
+CLIP-1  serious   A flag on the output takes the sum bits of the  The flag moves to the receive port registers    ECO sign-off (``ics_top_rx_clip``):
+                  crossbar's add, the critical path, and a        (CLIP-2). The ECO is a netlist difference that  cells added 79 and moved none, within
+                  copied cone loads all 128 estimate nets.        stops at existing nets proved equal.            their goals, setup and hold against
+                                                                                                                  release 1.0, and equivalence.
 CLIP-2  serious   The 14-bit output clips only when both          Flag receive full scale, I or Q, per branch,    ``strobe_errors`` with ``levels``:
                   estimates pass 6,144, so an overload that the   at E0+1 from the port registers.                both branches, I and Q, at -2048 and
                   controller must see sets nothing.                                                               2047, canceller on and off; 2046 and
-                                                                                                                  -2047 set nothing. Passed alone.
+                                                                                                                  -2047 set nothing.
 CLIP-3  minor     The specification gives where a STATUS read     The specification states the edge of a write    ``apb_map`` with ``clear``: sets at
                   acts but not a write-1-to-clear.                and that a set there wins, for all five bits.   S-1, S and S+1 against a clear, for
-                                                                                                                  both flags and RX_ERR. Passed alone.
+                                                                                                                  both flags and RX_ERR.
 CLIP-4  minor     After an early rx strobe the cancelled values   Take full scale at the port registers, which    ``strobe_errors`` with ``levels``:
                   are open, so an output flag there is unknown.   take every strobe.                              an early strobe at full scale.
-                                                                                                                  Passed alone.
-CLIP-5  minor     A filled routed database has no free sites, so  Remove fillers only under new cells and put     ECO sign-off frozen check. The check
-                  new cells remove fillers and a frozen check     them back. The frozen check counts no filler,   passed on a four-cell test; not yet
-                  fails on them.                                  so only the two new flops are excepted.         run on the ECO.
+CLIP-5  minor     A filled routed database has no free sites, so  Remove fillers only under new cells and put     ECO sign-off frozen check. It counts
+                  new cells remove fillers and a frozen check     them back.                                      no filler, so only the two new flops
+                  fails on them.                                                                                  are excepted.
 ======  ========  ==============================================  ==============================================  ======================================
+
+The bench of the patched copy also found that the interface specification
+gave the bus side's lag after the sweep for ID and the settings registers
+only, while release 1.0 refuses every register until it has seen the sweep
+end. The specification now gives the lag for every register (Access
+timing), and the ``resets`` and ``bist`` clip runs check it edge by edge.

@@ -5,8 +5,11 @@ Release 1.1 adds the sticky flags RX_CLIP0 and RX_CLIP1 (interface
 specification, section Receive full scale) as an ECO on the routed release
 1.0 top. These trials ran on a build of ``a77fdb3`` whose top GDS has the
 release 1.0 checksum (2e42f9e2...), with the scripts of ``flow/eco/`` as
-they stood at each trial (commit ``8fab034`` holds the last). No trial meets
-the ECO's targets, and no sign-off run of ``ics_top_rx_clip`` was made.
+they stood at each trial (``8fab034`` holds those of trial 5, ``d96d74b``
+those of trial 7). Trials 1 to 6 missed the ECO's targets. Trial 7 met them
+in a whole sign-off run of ``ics_top_rx_clip``, with the bench's reset run
+still failing, and its flow is the one of release 1.1
+(``release-8.rst``).
 
 Netlist difference
 ------------------
@@ -27,7 +30,8 @@ Trials
 The figures are the flow's own final report at the slow corner (setup) and
 the fast corner (hold). On the release 1.0 database that report reads
 +0.164 ns and +0.103 ns; sign-off read +0.175 ns and +0.093 ns. Nets changed
-counts the nets whose wiring differs from the release 1.0 DEF.
+counts the release 1.0 nets whose wiring differs from the release 1.0 DEF;
+the new nets come on top.
 
 =====  ==============================  ===========  ============  =========  ========  =====================================
 Trial  Placement and repair            Route        Cells added   Nets       Setup     Cause of the miss
@@ -49,6 +53,11 @@ Trial  Placement and repair            Route        Cells added   Nets       Set
        drive 4 and up (42)                                                             reaches 0.91 pF.
 6      as trial 5                      whole        90            1,071      +0.226    Timing met; 90 cells against 80, two
                                        design                                          nets at 0.30 and 0.32 pF.
+7      registers at their port         touched      79            262        +0.163    Met. Held clock nets keep their
+       registers, status cells         nets, 3                                         double spacing, and the repair's
+       gathered, spans clear of        passes                                          shifts are undone.
+       Metal1 and Metal2 wires,
+       buffers of drive 4 and up
 =====  ==============================  ===========  ============  =========  ========  =====================================
 
 Every trial kept every release 1.0 cell in its place and routed without a
@@ -74,17 +83,32 @@ whose wires cross a new cell on Metal1 to Metal2 are routed again, because
 they block its pins. This held the changed nets to 174 to 282, but the nets
 that are routed again take detours around the held wiring (trial 5).
 
-What is next
-------------
+Trial 7
+-------
 
-- Keep the status cells gathered (trial 5) and route the whole design
-  (trial 6), or route the crossing nets with the held wiring released near
-  them. Trial 6 met timing; its cell count and two load misses remain.
-- Bring the added cells under 80: 42 buffers come from a 400 um bound on
-  nets that need only two or three each.
-- Settle the bench's reset run (``+test=resets +rx_clip=resets``), which
-  fails on the patched RTL because release 1.0 refuses sample-side accesses
-  until its synchronized ready flag rises, up to 11 edges after the edge
-  that the interface specification gives (testbench guide of the patched
-  copy).
-- Then one clean ``make signoff`` with the three configurations.
+Three causes of the misses were found and cured for trial 7. The repair
+shifts the cells beside each buffer that it inserts, fillers and held cells
+included, to make room; 425 cells were put back after it. Cells placed over
+fillers that wires of other nets cross leave those nets to be routed again,
+and routed around held wiring they detoured (trial 5), so each cell now goes
+to the nearest span that no Metal1 or Metal2 wire crosses within 60 um (23 of
+48 found one). Held nets with the trunk's double spacing were held at single
+spacing, which left one spacing marker after the splice. The repair also
+chose inverters and buffers of drive 1 and 2 for the long set nets, which
+then missed setup by 0.2 ns; drive 4 and up are used now.
+
+The whole sign-off run of trial 7, with the bench then failing its reset
+run, passed every other check that it reached: frozen (cells_added 79,
+cells_moved 0, nets_rerouted 340, the new nets counted), equivalence, slack (setup +0.174 ns, hold
++0.093 ns), electrical, clocks, DRC and LVS, and the ECO's goals. The
+project's checks passed on its database: flat timing +0.172 / +0.093 ns,
+insertion 3.733 ns and skew 0.663 ns, scan shift through 1,569 flops on the
+chain at scan_out[8], four-state, floorplan, electromigration 92.2% and the
+drop of both levels at 1.25 times 1.119%.
+
+The reset run expected a STATUS read at the first edge after the sweep to be
+served, as the interface specification then said. Release 1.0 refuses every
+access until its pclk copy of the sample side's ready flag rises, 12 edges
+later in that run, so the specification now gives that lag, up to 20 cycles,
+for every register (Access timing), and the reset and BIST clip runs check
+it edge by edge.

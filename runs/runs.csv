@@ -75,3 +75,4 @@ eco-rx-clip-1-t3,ics_top_rx_clip,8fab034 (earlier scripts),final,-3.229,-4.024,0
 eco-rx-clip-1-t4,ics_top_rx_clip,8fab034 (earlier scripts),final,-0.761,-0.977,0.102,,0,,26910,400 um wire bound and setup repair (40 buffers); touched nets routed; 282 nets; 88 cells added; flow report
 eco-rx-clip-1-t5,ics_top_rx_clip,8fab034,final,-5.912,-155.499,0.103,,0,,26912,status cells gathered; 42 buffers; touched nets routed; 254 nets; crossing nets detoured; 90 cells added; flow report
 eco-rx-clip-1-t6,ics_top_rx_clip,8fab034 (route step of t1),final,0.226,0,0.105,,0,,26912,as t5 with the whole design routed; 1071 nets changed; 90 cells added; two nets at 0.30 and 0.32 pF; flow report
+eco-rx-clip-1-t7,ics_top_rx_clip,d96d74b,signoff,0.174,0,0.093,,0,434510,26901,registers at their port registers; spans clear of Metal1/Metal2 wires; repair shifts undone; 79 cells added; 262 release 1.0 nets and 79 new routed again; sign-off passed all but the bench's reset run
