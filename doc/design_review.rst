@@ -80,7 +80,7 @@ R2-1    serious   Pairing by sample index from the first strobes  Tap 0 is the t
                   starts later, and a reset between the strobes   phase. No start-up index.                       receive stream.
                   of one slot shifts it by one sample.
 R2-2    serious   16-bit lag words round a quiet reference to     Lag words keep 14-bit mantissas with a shared   ``quiet_burst``: transmit 0 at
-                  zero, and the solver then accepts every step    4-bit exponent. No step on a coordinate whose   |x| <= 60, then a 20 dB step.
+                  zero, and the solver then accepts every step    4-bit exponent. No step on a coordinate whose   ``|x| <= 60``, then a 20 dB step.
                   and runs away.                                  loaded diagonal is zero.
 R2-3    serious   r00 and r11 shared between branches are wrong   Each branch forms its own R_aa and R_bb from    ``quiet_burst`` with D00 = 512 and
                   for two blocks after a power step when the      its own delayed streams (94 lags at TAPS 12).   D01 = 4.

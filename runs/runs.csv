@@ -76,3 +76,6 @@ eco-rx-clip-1-t4,ics_top_rx_clip,8fab034 (earlier scripts),final,-0.761,-0.977,0
 eco-rx-clip-1-t5,ics_top_rx_clip,8fab034,final,-5.912,-155.499,0.103,,0,,26912,status cells gathered; 42 buffers; touched nets routed; 254 nets; crossing nets detoured; 90 cells added; flow report
 eco-rx-clip-1-t6,ics_top_rx_clip,8fab034 (route step of t1),final,0.226,0,0.105,,0,,26912,as t5 with the whole design routed; 1071 nets changed; 90 cells added; two nets at 0.30 and 0.32 pF; flow report
 eco-rx-clip-1-t7,ics_top_rx_clip,d96d74b,signoff,0.174,0,0.093,,0,434510,26901,registers at their port registers; spans clear of Metal1/Metal2 wires; repair shifts undone; 79 cells added; 262 release 1.0 nets and 79 new routed again; sign-off passed all but the bench's reset run
+release-8,ics_path,89b9df0,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff of three configurations 0 steps failed; PASS (29 passed); same layout and figures as release-7; --release PASS at 59a0e53
+release-8,ics_top,89b9df0,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; same GDS checksum as release 1.0; PASS (30 passed); EM PASS 92.2% (100.6% on the drop run's currents recorded; tool item em-top); --release PASS at 59a0e53
+release-8,ics_top_rx_clip,89b9df0,signoff,0.174,0,0.093,0,0,434511,26901,clean clone; ECO on the release 1.0 top (79 cells added, 0 moved, 340 nets routed again); PASS (31 passed; goals and frozen pass); EM PASS 92.2% (100.7% recorded); IR 1.119% at 1.25x; --release PASS (32 passed) at 59a0e53; strict antenna 0 markers; density minimums left to fill
