@@ -171,6 +171,8 @@ Continuous integration
 ``.ci/run`` in a clean clone of ``97e5946``, which adds records and
 documents to ``89b9df0``, with an empty HOME, ended with ``ci: all checks
 passed`` in 10 minutes 53 seconds, beside this build's ``make signoff``.
+It passed again in a clean clone of ``f2ca4df``, which adds this record, in
+9 minutes 30 seconds with nothing else running.
 
 Not run
 -------
