@@ -26,6 +26,7 @@
     "rtl/ics_receive_pipe.v",
     "rtl/ics_ref_correlator.v",
     "rtl/ics_reset_sync.v",
+    "rtl/ics_revision_cell.v",
     "rtl/ics_sample_registers.v",
     "rtl/ics_solve_control.v",
     "rtl/ics_solver.v",
