@@ -106,6 +106,19 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep both tie cells of every metal revision cell, the one that drives nothing too
+set revision_ties {}
+foreach cell [get_cells -hierarchical revision_*] {
+    set master [get_property $cell liberty_cell]
+    if {[llength $master] && [get_name $master] in {sg13g2_tiehi sg13g2_tielo}} {
+        lappend revision_ties $cell
+    }
+}
+puts "synth: [llength $revision_ties] revision tie cells kept"
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 # Synthesize and write the netlist
 synthesize -stages $out/stages
 write_netlist $out/synth.v
