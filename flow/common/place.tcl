@@ -13,6 +13,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density
 puts "place: global placement done"
 
+# Place the spare groups and the revision cells, ahead of the chains that take the spare flops, and spread the
+# logic again around the fixed groups
+source $common_dir/spares.tcl
+global_placement -incremental -timing_driven -density $place_density
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "place: logic placed again around the spare groups"
+
 # Stitch the chains by location, and check that their ends are constrained
 source $common_dir/scan_stitch.tcl
 check_constraints

@@ -54,6 +54,29 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
 set place_density 0.62
 set setup_margin 0.0
 
+# Spare groups on a grid over the rows, and in any row farther than the reach from a group. The reach
+# leaves 25 um of the 150 um that a cell may lie from a group to legalization and to the sampling of the rows.
+set spare_domains {clk}
+set spare_port_edges {}
+set spare_pitch 170.0
+set spare_reach 125.0
+set spare_tie_fanout 8
+set spare_group_width 26.0
+set revision_cells 0
+
+proc spare_grid_region {} {
+    set core [$::block getCoreArea]
+    return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc spare_channel_ends {} {
+    return {}
+}
+
+proc spare_keepouts {} {
+    return {}
+}
+
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.25

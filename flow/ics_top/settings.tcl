@@ -82,6 +82,93 @@ set tie_cells {sg13g2_tie*}
 # ics_sync and ics_reset_sync name their first register stage1
 set sync_first_stages {*stage1*}
 
+# Spare groups at the port register clusters of three edges, at both ends of each channel, on a grid over the
+# middle column, and in any row farther than the reach from a group. The reach leaves 25 um of the 150 um that
+# a cell may lie from a group to legalization and to the sampling of the rows.
+set spare_domains {clk pclk}
+set spare_port_edges {west east north}
+set spare_pitch 170.0
+set spare_reach 125.0
+set spare_tie_fanout 8
+set spare_group_width 26.0
+set revision_cells 8
+
+# Middle column between the partitions
+proc spare_grid_region {} {
+    set core [$::block getCoreArea]
+    set left [$core xMin]
+    set right [$core xMax]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xCenter] < [$core xCenter]} {
+            set left [expr {max($left, [$box xMax])}]
+        } else {
+            set right [expr {min($right, [$box xMin])}]
+        }
+    }
+    return [list [microns $left] [microns [$core yMin]] [microns $right] [microns [$core yMax]]]
+}
+
+# Margin rows beside each channel mouth, where every port wire of that side turns into the channel. A group there
+# pushed the port registers farther along the margin, and their wires overflowed the global route at the mouth.
+proc spare_keepouts {} {
+    set core [$::block getCoreArea]
+    set boxes {}
+    foreach edge {west east} {
+        lassign [partition_boxes $edge] north south
+        set reach [expr {round($::spare_mouth_reach * $::dbu)}]
+        if {$edge eq "west"} {
+            set x_low [$core xMin]
+            set x_high [$south xMin]
+        } else {
+            set x_low [$south xMax]
+            set x_high [$core xMax]
+        }
+        lappend boxes [list [microns $x_low] [microns [expr {[$south yMax] - $reach}]] [microns $x_high] \
+            [microns [expr {[$north yMin] + $reach}]]]
+    }
+    return $boxes
+}
+set spare_mouth_reach 100.0
+
+# North and south partition boxes of one side
+proc partition_boxes {edge} {
+    set core [$::block getCoreArea]
+    set north ""
+    set south ""
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {($edge eq "west") != ([$box xCenter] < [$core xCenter])} {
+            continue
+        }
+        if {[$box yCenter] > [$core yCenter]} {
+            set north $box
+        } else {
+            set south $box
+        }
+    }
+    return [list $north $south]
+}
+
+# Mouth of the channel between the north and south partition of each side, on the middle column. The channels have
+# no rows, and a group at the outer end crowded the port wires where they enter the west channel (global route
+# overflow), so the port register groups in the margins serve that end.
+proc spare_channel_ends {} {
+    set points {}
+    foreach edge {west east} {
+        lassign [partition_boxes $edge] north south
+        set y [microns [expr {([$south yMax] + [$north yMin]) / 2}]]
+        lappend points [list [microns [expr {$edge eq "west" ? [$south xMax] : [$south xMin]}]] $y]
+    }
+    return $points
+}
+
 # Placement
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp* sg13g2_sdfbbp_1
     sg13g2_dlygate4sd* sg13g2_fill_* sg13g2_decap_*}
