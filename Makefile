@@ -11,26 +11,19 @@ BUILD ?= build
 RTL_DIR ?= rtl
 PATH_DIR := $(BUILD)/ics_path
 TOP_DIR := $(BUILD)/ics_top
-RX_CLIP_DIR := $(BUILD)/ics_top_rx_clip
-RX_CLIP_SRC := $(BUILD)/eco/rx_clip
 
-# The top that the project's checks and reports read: the frozen one (ics_top) or the receive clip ECO
-# (ics_top_rx_clip), each with its folder, RTL, design description and bench list
+# The top that the project's checks and reports read, with its folder, RTL, design description and bench list. Release
+# 2.0 has one, ics_top; a metal-only ECO on it adds its own configuration beside it.
 TOP_CONFIG ?= ics_top
 top_dir_ics_top = $(TOP_DIR)
-top_dir_ics_top_rx_clip = $(RX_CLIP_DIR)
 top_rtl_ics_top = $(RTL_DIR)
-top_rtl_ics_top_rx_clip = $(RX_CLIP_SRC)/rtl
 top_design_ics_top = designs/ics_top.json
-top_design_ics_top_rx_clip = designs/ics_top_rx_clip.json
 top_bench_list_ics_top = tb/ics_top_tb.f
-top_bench_list_ics_top_rx_clip = $(RX_CLIP_SRC)/ics_top_tb.f
 top_suffix_ics_top =
-top_suffix_ics_top_rx_clip = -rx-clip
 CHECK_TOP_DIR = $(top_dir_$(TOP_CONFIG))
 CHECK_TOP_RTL = $(top_rtl_$(TOP_CONFIG))
 CHECK_SUFFIX = $(top_suffix_$(TOP_CONFIG))
-$(if $(top_dir_$(TOP_CONFIG)),,$(error TOP_CONFIG is ics_top or ics_top_rx_clip, not '$(TOP_CONFIG)'))
+$(if $(top_dir_$(TOP_CONFIG)),,$(error TOP_CONFIG names no top configuration: '$(TOP_CONFIG)'))
 
 # Hand-off between levels
 PATH_NETLIST := $(PATH_DIR)/synth.v
@@ -116,8 +109,6 @@ include checks/checks.mk
 include checks/em.mk
 include checks/decks.mk
 include checks/reports.mk
-include eco/rx_clip/rx_clip.mk
-include flow/eco/rx_clip.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
 equiv-path-place: $(PATH_DIR)/equiv-place/passed
@@ -169,14 +160,13 @@ signoff-early-path: $(PATH_DIR)/3_place.def
 signoff-early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/ics_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/early-top
 
-# Continuous integration: bench of both levels and of the receive clip copy, placement of both levels, equivalence,
-# early sign-off and the floorplan check
+# Continuous integration: bench of both levels, placement of both levels with their spares, equivalence, early
+# sign-off, the floorplan check and the spare check's self-test
 .PHONY: ci
-ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path signoff-ci-rx-clip place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
+ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
 	@echo "ci: all checks passed"
 
-# Whole sign-off: both levels to GDS and the receive clip ECO on the top, the sign-off command on each, then the
-# project's own checks, on the ECO's database too.
+# Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
 # Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_JOBS ?= -j $(THREADS)
 SIGNOFF_STEPS = \
@@ -187,15 +177,12 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory check-scan-shift STAGE=final" \
 	"$(MAKE) --no-print-directory check-xprop STAGE=final" \
 	"$(MAKE) --no-print-directory check-floorplan-final" \
+	"$(MAKE) --no-print-directory check-spares-path" \
+	"$(MAKE) --no-print-directory check-spares-top" \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_path" \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_top" \
-	"$(MAKE) --no-print-directory final-rx-clip" \
-	"$(SIGNOFF) run signoff/ics_top_rx_clip.toml $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ics_top_rx_clip" \
-	$(foreach check,flat-timing clock scan-shift xprop,"$(MAKE) --no-print-directory check-$(check) STAGE=final $(RX_CLIP_CHECK)") \
-	"$(MAKE) --no-print-directory check-floorplan-final $(RX_CLIP_CHECK)" \
-	"$(MAKE) --no-print-directory check-em LEVEL=ics_top $(RX_CLIP_CHECK)" \
-	"$(MAKE) --no-print-directory report-ir $(RX_CLIP_CHECK)"
-RX_CLIP_CHECK = TOP_CONFIG=ics_top_rx_clip
+	"$(MAKE) --no-print-directory report-ir" \
+	"$(MAKE) --no-print-directory report-bist"
 
 .PHONY: signoff
 signoff: final-path final-top
@@ -221,8 +208,7 @@ readme-picture: $(TOP_DIR)/final.gds $(PATH_DIR)/final.gds
 	@test -s doc/images/ics_top_final.png && test -s doc/images/ics_path_final.png
 
 # Hand-off views for chip integration, rebuilt from the routed databases of the partition and of the top that
-# HANDOFF_CONFIG names: the frozen top of release 1.0 (ics_top), or the receive clip ECO of release 1.1
-# (ics_top_rx_clip)
+# HANDOFF_CONFIG names
 HANDOFF_CONFIG ?= ics_top
 HANDOFF_TOP_DIR = $(top_dir_$(HANDOFF_CONFIG))
 HANDOFF_DIR := $(BUILD)/handoff

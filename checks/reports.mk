@@ -20,7 +20,7 @@ IR_MAP_PNG ?= $(REPORT_DIR)/ir_drop_top.png
 # The bench's memory test runs, as the design description names them
 BIST_RUNS = bist bist_fault
 
-REPORT_STEPS = em ir clock bist scan $(if $(filter ics_top_rx_clip,$(TOP_CONFIG)),eco)
+REPORT_STEPS = em ir clock bist scan $(if $(filter-out ics_top,$(TOP_CONFIG)),eco)
 REPORT_FILES = $(foreach level,$(REPORT_LEVELS),$(REPORT_DIR)/em_$(level).rpt) $(REPORT_DIR)/ir_drop.rpt \
 	$(REPORT_DIR)/clock.rpt $(REPORT_DIR)/bist.rpt $(REPORT_DIR)/scan_shift.rpt
 
@@ -91,8 +91,8 @@ report-scan:
 	@mkdir -p $(REPORT_DIR)
 	$(MAKE) --no-print-directory check-scan-shift STAGE=final 2>&1 | tee $(REPORT_DIR)/scan_shift.rpt
 
-# The ECO against release 1.0: slack, clock, cell counts and the worst ten setup and hold endpoints of each, timed
-# flat from both sign-off runs
+# A metal-only ECO's top against release 2.0: slack, clock, cell counts and the worst ten setup and hold endpoints of
+# each, timed flat from both sign-off runs
 ECO_REPORT_DIR = $(REPORT_DIR)/eco
 eco_endpoints = DESIGN=ics_top PARTITION=ics_path STAGE=final SDC=$(TOP_SDC) TOP_NETLIST=$(SIGNOFF_DIR)/$1/layout/final.v \
 	PARTITION_NETLIST=$(SIGNOFF_DIR)/ics_path/layout/final.v CORNER=$2 LIBS="$(check_libs_$2)" COUNT=10 \
@@ -101,10 +101,11 @@ eco_endpoints = DESIGN=ics_top PARTITION=ics_path STAGE=final SDC=$(TOP_SDC) TOP
 	$(check_pnr) -log $(ECO_REPORT_DIR)/$1.$2.log checks/eco_endpoints.tcl
 
 report-eco:
+	$(if $(filter-out ics_top,$(TOP_CONFIG)),,$(error report-eco compares an ECO's TOP_CONFIG with ics_top))
 	@mkdir -p $(ECO_REPORT_DIR)
-	$(foreach top,ics_top ics_top_rx_clip,$(foreach corner,slow fast,$(call eco_endpoints,$(top),$(corner)) &&)) true
+	$(foreach top,ics_top $(TOP_CONFIG),$(foreach corner,slow fast,$(call eco_endpoints,$(top),$(corner)) &&)) true
 	python3 checks/eco_compare.py --before $(ECO_REPORT_DIR)/ics_top.slow.rpt $(ECO_REPORT_DIR)/ics_top.fast.rpt \
-		--after $(ECO_REPORT_DIR)/ics_top_rx_clip.slow.rpt $(ECO_REPORT_DIR)/ics_top_rx_clip.fast.rpt \
-		--clock-before $(BUILD)/checks/final/clock_tree.rpt --clock-after $(BUILD)/checks/final-rx-clip/clock_tree.rpt \
-		--signoff-before $(SIGNOFF_DIR)/ics_top/report.json --signoff-after $(SIGNOFF_DIR)/ics_top_rx_clip/report.json \
+		--after $(ECO_REPORT_DIR)/$(TOP_CONFIG).slow.rpt $(ECO_REPORT_DIR)/$(TOP_CONFIG).fast.rpt \
+		--clock-before $(BUILD)/checks/final/clock_tree.rpt --clock-after $(BUILD)/checks/final$(CHECK_SUFFIX)/clock_tree.rpt \
+		--signoff-before $(SIGNOFF_DIR)/ics_top/report.json --signoff-after $(SIGNOFF_DIR)/$(TOP_CONFIG)/report.json \
 		--report $(REPORT_DIR)/eco.rpt

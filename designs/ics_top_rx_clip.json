@@ -1,124 +1,0 @@
-{
-  "top": "ics_top",
-  "files": [
-    "build/eco/rx_clip/rtl/ics_apb_access_bus.v",
-    "build/eco/rx_clip/rtl/ics_apb_access_sample.v",
-    "build/eco/rx_clip/rtl/ics_apb_bridge.v",
-    "build/eco/rx_clip/rtl/ics_apb_settings_bus.v",
-    "build/eco/rx_clip/rtl/ics_apb_settings_sample.v",
-    "build/eco/rx_clip/rtl/ics_apb_slave.v",
-    "build/eco/rx_clip/rtl/ics_bist_control.v",
-    "build/eco/rx_clip/rtl/ics_bist_march.v",
-    "build/eco/rx_clip/rtl/ics_clock_gate.v",
-    "build/eco/rx_clip/rtl/ics_coef_loader.v",
-    "build/eco/rx_clip/rtl/ics_crossbar.v",
-    "build/eco/rx_clip/rtl/ics_frame_control.v",
-    "build/eco/rx_clip/rtl/ics_init_sweep.v",
-    "build/eco/rx_clip/rtl/ics_path.v",
-    "build/eco/rx_clip/rtl/ics_path_bist.v",
-    "build/eco/rx_clip/rtl/ics_path_cmul.v",
-    "build/eco/rx_clip/rtl/ics_path_coef.v",
-    "build/eco/rx_clip/rtl/ics_path_correlator.v",
-    "build/eco/rx_clip/rtl/ics_path_csa.v",
-    "build/eco/rx_clip/rtl/ics_path_delay.v",
-    "build/eco/rx_clip/rtl/ics_path_filter.v",
-    "build/eco/rx_clip/rtl/ics_path_frame.v",
-    "build/eco/rx_clip/rtl/ics_receive_pipe.v",
-    "build/eco/rx_clip/rtl/ics_ref_correlator.v",
-    "build/eco/rx_clip/rtl/ics_reset_sync.v",
-    "build/eco/rx_clip/rtl/ics_sample_registers.v",
-    "build/eco/rx_clip/rtl/ics_solve_control.v",
-    "build/eco/rx_clip/rtl/ics_solver.v",
-    "build/eco/rx_clip/rtl/ics_solver_collect.v",
-    "build/eco/rx_clip/rtl/ics_solver_diagonal.v",
-    "build/eco/rx_clip/rtl/ics_solver_leader.v",
-    "build/eco/rx_clip/rtl/ics_solver_update.v",
-    "build/eco/rx_clip/rtl/ics_solver_writeback.v",
-    "build/eco/rx_clip/rtl/ics_sram_256x32_2p.v",
-    "build/eco/rx_clip/rtl/ics_sram_256x48.v",
-    "build/eco/rx_clip/rtl/ics_sram_64x64.v",
-    "build/eco/rx_clip/rtl/ics_sync.v",
-    "build/eco/rx_clip/rtl/ics_top.v",
-    "build/eco/rx_clip/rtl/ics_transmit_pipe.v"
-  ],
-  "inc": [
-    "build/eco/rx_clip/rtl"
-  ],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 7.233,
-      "target_ns": 7.233
-    },
-    {
-      "port": "pclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "ics_top_tb",
-    "files": [
-      "build/eco/rx_clip/tb/monitors/ics_monitor_pkg.sv",
-      "build/eco/rx_clip/tb/monitors/ics_apb_response_monitor.sv",
-      "build/eco/rx_clip/tb/ics_top_tb.sv"
-    ],
-    "inc": [
-      "build/eco/rx_clip/rtl"
-    ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=converge",
-      "+test=delay_edges",
-      "+test=delay_split",
-      "+test=strobe_errors +rx_clip=levels",
-      "+test=adapt_toggle",
-      "+test=quiet_burst",
-      "+test=hold_change",
-      "+test=resets +rx_clip=resets",
-      "+test=apb_map +rx_clip=clear",
-      "+test=bist +rx_clip=bist",
-      "+test=bist_fault +stuck_sram=u_path_00"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/canceller.py",
-  "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "ics_path"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/ics_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_sample",
-    "claimed": 6
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
