@@ -88,13 +88,13 @@
       "+test=converge",
       "+test=delay_edges",
       "+test=delay_split",
-      "+test=strobe_errors",
+      "+test=strobe_errors +rx_clip=levels",
       "+test=adapt_toggle",
       "+test=quiet_burst",
       "+test=hold_change",
-      "+test=resets",
-      "+test=apb_map",
-      "+test=bist",
+      "+test=resets +rx_clip=resets",
+      "+test=apb_map +rx_clip=clear",
+      "+test=bist +rx_clip=bist",
       "+test=bist_fault +stuck_sram=u_path_00"
     ],
     "timescale": "1ns/1ps"
