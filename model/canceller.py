@@ -20,9 +20,11 @@ DELAY = {0x010: (0, 0), 0x014: (1, 0), 0x018: (0, 1), 0x01C: (1, 1)}
 STATUS = 0x020
 BLOCKS = 0x024
 BIST = 0x028
+VERSION = 0x00C
 COEF = 0x400
 COEF_COUNT = 4 * TAPS
 ID_VALUE = (0x494353 << 8) | TAPS
+VERSION_VALUE = 0x0000_0200
 
 # Block positions at which a coefficient or BLOCKS read sees the state of the block start
 READ_POSITIONS = range(8, 41)
@@ -520,6 +522,10 @@ class Canceller:
         """Returns (okay, value)."""
         self._advance(edge)
         address &= 0xFFC
+
+        # VERSION is answered by the bus side alone, whatever rst_n, the sweep or BIST are doing
+        if address == VERSION:
+            return True, VERSION_VALUE
         if self._refused(edge, address):
             return False, 0
         if address == ID:

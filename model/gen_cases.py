@@ -8,8 +8,8 @@ from pathlib import Path
 
 import numpy as np
 
-from canceller import (BIST, BLOCKS, COEF, CTRL, DELAY, ID, READ_POSITIONS, SOLVER, STATUS, Canceller, Request,
-                       coefficient_index, run)
+from canceller import (BIST, BLOCKS, COEF, CTRL, DELAY, ID, READ_POSITIONS, SOLVER, STATUS, VERSION, VERSION_VALUE,
+                       Canceller, Request, coefficient_index, run)
 from channel import Channel, Streams, band_limited, cancellation, noise, quantize, received
 from crossing import PCLK_PERIOD, TimingError, clk_fall, clk_rise, rising_pclk_after, sample_edge
 from fixed import to_unsigned
@@ -657,9 +657,10 @@ def apb_map():
         cycle = case.write(cycle, DELAY_ADDRESS[(1, 0)], value, okay=False)
     cycle = case.read(cycle, DELAY_ADDRESS[(1, 0)], mask=0x3FF, value=4)
     cycle = case.read(cycle, BLOCKS, value=0)
-    for address in (0x00C, 0x02C, 0x3FC, COEF + 16 * TAPS, 0xFFC):
+    cycle = case.read(cycle, VERSION, value=VERSION_VALUE)
+    for address in (0x02C, 0x3FC, COEF + 16 * TAPS, 0xFFC):
         cycle = case.read(cycle, address, okay=False)
-    for address in (0x00C, COEF + 16 * TAPS):
+    for address in (VERSION, COEF + 16 * TAPS):
         cycle = case.write(cycle, address, 1, okay=False)
 
     # Coefficients read back at once
