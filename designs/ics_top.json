@@ -87,9 +87,9 @@
       "+test=workload",
       "+test=converge",
       "+test=delay_edges",
-      "+test=delay_split",
+      "+test=delay_split +version=bist",
       "+test=strobe_errors +rx_clip=levels",
-      "+test=adapt_toggle",
+      "+test=adapt_toggle +version=resets",
       "+test=quiet_burst",
       "+test=hold_change",
       "+test=resets +rx_clip=resets",
