@@ -166,6 +166,28 @@ flags are sticky and cleared only by rst_n or by a STATUS write (Access
 timing). rst_n clears both and holds them clear until the clk domain leaves
 reset, two clk edges after rst_n rises; presetn leaves them as they are.
 
+Version
+-------
+
+From release 2.0, VERSION (0x00C) tells software which release it runs on.
+BASE is the release of the base layers, 2, and METAL counts the metal-only
+releases made on them, 0 at release 2.0, so release 2.0 reads 0x0000_0200.
+Each METAL bit is wired to one of the two tie cells of its own revision
+cell, so a metal-only release changes METAL together with its fix.
+
+VERSION is decoded and answered on the bus side, from constants, and needs
+no crossing. Once presetn is high a read of it ends OKAY, whatever rst_n,
+the initialization sweep or BIST are doing. It is read back at once, as the
+settings registers are, and waits only while the bus side finishes an
+access that presetn cut short. A write to VERSION ends with PSLVERR and
+changes nothing.
+
+Releases 1.0 and 1.1 end every access to 0x00C with PSLVERR, so a driver
+that reads VERSION once presetn is released knows the release: PSLVERR means
+release 1.x, and a BASE of 2 or more release 2.0 or later. Release 1.1 cannot
+be told from release 1.0 by any register, and a release 1.0 part reads
+STATUS bits 5 and 6 as 0. ID keeps its release 1.x value and timing.
+
 Resets
 ------
 
@@ -175,8 +197,8 @@ Reset          Effect
 rst_n alone    Clears the datapath, the solver, the block counter, the coefficients, the
                status and every setting in both clock domains (the defaults below). While
                rst_n is low and during the initialization sweep after it, out* are zero,
-               out_strobe is 0, both input strobes are ignored and every APB access ends
-               with PSLVERR. The sweep ends at most 270 clk cycles after rst_n rises; the
+               out_strobe is 0, both input strobes are ignored and every APB access but
+               a VERSION read ends with PSLVERR. The sweep ends at most 270 clk cycles after rst_n rises; the
                first strobes accepted after it start block 0. The bus side answers at the
                first rising pclk edge at which rst_n is low: an access still waiting then
                ends at that edge with PSLVERR, and an access whose setup phase is sampled
@@ -210,8 +232,8 @@ block boundary.
 
 An access ends with PSLVERR, and changes nothing, when it addresses no
 register, writes a read-only register, writes a DELAY register with a value
-outside 4 to 512, happens while rst_n or the initialization sweep is active,
-or is refused during BIST as stated below.
+outside 4 to 512, happens while rst_n or the initialization sweep is active
+(a VERSION read aside), or is refused during BIST as stated below.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -238,8 +260,8 @@ The count holds where no clk edge falls within 0.3 ns of P. In silicon a
 synchronizer can take one cycle more, so software must not rely on it. The
 testbench uses it to place reads to the cycle.
 
-The bus side also refuses every access, to any register, until it has seen
-the sweep end. It learns of the end through a synchronizer, up to 20 clk
+The bus side also refuses every access, to any register but a VERSION read,
+until it has seen the sweep end. It learns of the end through a synchronizer, up to 20 clk
 cycles after the sweep's last cycle, so an access that starts in that span
 ends with PSLVERR before it reaches the sample side, and changes nothing.
 The first access that the bus side takes after rst_n or after BIST is
@@ -257,6 +279,8 @@ Address   Name       Kind  Reset      Fields
                                       settings
 0x008     SOLVER     RW    8          5:0 N_U, solver updates a branch and block (1 to 8;
                                       larger values are for test and may diverge); settings
+0x00C     VERSION    RO    0x200      7:0 METAL, 15:8 BASE, 31:16 zero; constants of the
+                                      release, answered on the bus side (from release 2.0)
 0x010     DELAY00    RW    4          9:0 D of path 0 to 0, 4 to 512; settings
 0x014     DELAY10    RW    4          9:0 D of path 1 to 0; settings
 0x018     DELAY01    RW    4          9:0 D of path 0 to 1; settings
@@ -340,10 +364,11 @@ DONE from B+2,587 on. An access to STATUS, BLOCKS or BIST ends with PSLVERR
 when its sample edge lies from B+2,589 to B+2,844, because the sweep then
 runs in the cycle before it. A coefficient access ends with PSLVERR when BUSY
 or the sweep is set in the cycle that begins at its sample edge, or the
-sweep runs in the cycle before it. Every register is refused by the bus side
-too while its synchronized view of the sweep is set (Access timing), so for
-ID and the settings registers, and at the end of the sweep for every
-register, the span can start and end up to 20 cycles later.
+sweep runs in the cycle before it. Every register but VERSION is refused by the bus
+side too while its synchronized view of the sweep is set (Access timing), so
+for ID and the settings registers, and at the end of the sweep for every
+register, the span can start and end up to 20 cycles later. A VERSION read
+ends OKAY throughout BIST.
 
 The canceller keeps running during BIST. out* follow the receive stream and
 blocks are counted, but no solve or broadcast starts in a block that begins
