@@ -116,6 +116,7 @@ include checks/checks.mk
 include checks/em.mk
 include checks/decks.mk
 include checks/reports.mk
+include checks/spares.mk
 include eco/rx_clip/rx_clip.mk
 include flow/eco/rx_clip.mk
 
