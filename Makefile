@@ -171,9 +171,9 @@ signoff-early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/ics_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/early-top
 
 # Continuous integration: bench of both levels and of the receive clip copy, placement of both levels, equivalence,
-# early sign-off and the floorplan check
+# early sign-off, the floorplan check and the spare check's cases
 .PHONY: ci
-ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path signoff-ci-rx-clip place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
+ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path signoff-ci-rx-clip place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases
 	@echo "ci: all checks passed"
 
 # Whole sign-off: both levels to GDS and the receive clip ECO on the top, the sign-off command on each, then the

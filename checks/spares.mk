@@ -3,12 +3,13 @@
 SPARES_DIR = $(BUILD)/checks/spares
 SPARES_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SPARES_CHECK = $(SPARES_PYTHON) checks/spares.py
+SPARES_CASES = $(SPARES_PYTHON) checks/spare_cases.py
 spares_lefs = --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(1),--lef $(lef))
 spares_path_inputs = ics_path --def $(PATH_DIR)/final.def --gds $(PATH_DIR)/final.gds $(call spares_lefs,$(path_lefs))
 spares_top_inputs = ics_top --def $(CHECK_TOP_DIR)/final.def --gds $(CHECK_TOP_DIR)/final.gds \
 	$(call spares_lefs,$(top_lefs))
 
-.PHONY: check-spares-path check-spares-top check-spares-selftest
+.PHONY: check-spares-path check-spares-top check-spares-selftest check-spares-cases check-spares-generated
 
 # Hold each routed level to its spare groups and, at the top, its revision cells
 check-spares-path:
@@ -22,4 +23,27 @@ check-spares-selftest:
 	status=0; \
 	$(SPARES_CHECK) $(spares_path_inputs) --selftest $(SPARES_DIR)/selftest/ics_path || status=1; \
 	$(SPARES_CHECK) $(spares_top_inputs) --selftest $(SPARES_DIR)/selftest/ics_top$(CHECK_SUFFIX) || status=1; \
+	exit $$status
+
+# Damage a small generated top in every way the check must catch; needs no layout
+check-spares-cases:
+	$(SPARES_CASES) cases --work $(SPARES_DIR)/cases $(call spares_lefs,)
+
+# Add spare groups to copies of routed levels that have none, then check the copies and run the self-test on them
+check-spares-generated:
+	@mkdir -p $(SPARES_DIR)/generated
+	$(SPARES_CASES) add ics_path --def $(PATH_DIR)/final.def --gds $(PATH_DIR)/final.gds $(call spares_lefs,$(path_lefs)) \
+		--out-def $(SPARES_DIR)/generated/ics_path.def --out-gds $(SPARES_DIR)/generated/ics_path.gds
+	$(SPARES_CASES) add ics_top --revision --def $(CHECK_TOP_DIR)/final.def --gds $(CHECK_TOP_DIR)/final.gds \
+		$(call spares_lefs,$(top_lefs)) --out-def $(SPARES_DIR)/generated/ics_top.def \
+		--out-gds $(SPARES_DIR)/generated/ics_top.gds
+	status=0; \
+	$(SPARES_CHECK) ics_path --def $(SPARES_DIR)/generated/ics_path.def --gds $(SPARES_DIR)/generated/ics_path.gds \
+		$(call spares_lefs,$(path_lefs)) --report $(SPARES_DIR)/generated/ics_path.rpt || status=1; \
+	$(SPARES_CHECK) ics_top --def $(SPARES_DIR)/generated/ics_top.def --gds $(SPARES_DIR)/generated/ics_top.gds \
+		$(call spares_lefs,$(top_lefs)) --report $(SPARES_DIR)/generated/ics_top.rpt || status=1; \
+	$(SPARES_CHECK) ics_path --def $(SPARES_DIR)/generated/ics_path.def --gds $(SPARES_DIR)/generated/ics_path.gds \
+		$(call spares_lefs,$(path_lefs)) --selftest $(SPARES_DIR)/generated/selftest/ics_path || status=1; \
+	$(SPARES_CHECK) ics_top --def $(SPARES_DIR)/generated/ics_top.def --gds $(SPARES_DIR)/generated/ics_top.gds \
+		$(call spares_lefs,$(top_lefs)) --selftest $(SPARES_DIR)/generated/selftest/ics_top || status=1; \
 	exit $$status
