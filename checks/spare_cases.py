@@ -10,6 +10,8 @@ import time
 
 import klayout.db as db
 
+# Import the check from beside this file, leaving no byte code in the checkout
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import spares
 
