@@ -109,6 +109,7 @@ include checks/checks.mk
 include checks/em.mk
 include checks/decks.mk
 include checks/reports.mk
+include checks/spares.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
 equiv-path-place: $(PATH_DIR)/equiv-place/passed
@@ -161,9 +162,9 @@ signoff-early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/ics_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/early-top
 
 # Continuous integration: bench of both levels, placement of both levels with their spares, equivalence, early
-# sign-off, the floorplan check and the spare check's self-test
+# sign-off, the floorplan check and the spare check's cases
 .PHONY: ci
-ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest
+ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases
 	@echo "ci: all checks passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
