@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import re
 import shutil
 import sys
 import time
@@ -387,6 +388,25 @@ def case_enable(text, design):
     text.connect("spare_000_flop", "SCE", "reset_clk")
 
 
+def case_spread(text, design):
+    text.move_component("spare_002_oai21", 100 * design.dbu, 0)
+
+
+def case_spread_gds(layout, top, design):
+    find_reference(layout, top, design, "spare_002_oai21").transform(db.Trans(100000, 0))
+
+
+def case_hold_buffer(text, design):
+    net = text.net_of("spare_000_flop", "Q")
+    load = [c for c in text.split(net)[0] if c != ("spare_000_flop", "Q")][0]
+    text.disconnect(*load)
+    x, y = (int(v) for v in re.search(r"\(\s*(-?\d+)\s+(-?\d+)", text.lines[text.components["spare_000_flop"]]).groups())
+    text.add_component("hold_spare_000", "sg13g2_dlygate4sd3_1", x, y + 7560, "N")
+    text.connect("hold_spare_000", "A", net)
+    text.connect("hold_spare_000", "X", "spare_000_scan_held")
+    text.connect(*load, "spare_000_scan_held")
+
+
 def case_member(text, design):
     text.remove_component("spare_001_mux2")
 
@@ -432,6 +452,8 @@ CASES = [
     ("flop Q with a second load", case_second_load, None, {WIRING}),
     ("flop scan enable from a reset", case_enable, None, {WIRING}),
     ("multiplexer removed from the DEF", case_member, None, {DISTANCE, WIRING, GDS}),
+    ("group member 100 um from its group", case_spread, case_spread_gds, {DISTANCE, WIRING}),
+    ("flop Q through a hold delay cell", case_hold_buffer, None, set()),
     ("GDS reference moved one site", None, case_moved, {GDS}),
     ("GDS reference mirrored", None, case_flipped, {GDS}),
     ("extra tie-low in the GDS", None, case_extra, {GDS}),

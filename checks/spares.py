@@ -40,6 +40,7 @@ REVISION_COUNT = 8
 
 # Bars
 DISTANCE_LIMIT_UM = 150.0
+GROUP_SPREAD_LIMIT_UM = 40.0
 SHARE_LIMIT = 0.05
 
 # Clock and scan
@@ -50,6 +51,7 @@ BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_ENABLE_PORT = "scan_en"
 SCAN_OUT_PORT = re.compile(r"^scan_out(\[\d+\])?$")
+SCAN_PATH_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 FILLER = re.compile(r"^sg13g2_(fill|decap)_")
 
 ITEM_NAMES = ("spare distance", "group completeness and wiring", "spare flop clock and reset", "spare count",
@@ -508,12 +510,20 @@ class Level:
                 group.problems.append(f"{component.name} is {component.master}, not {master}")
             if component.status == "UNPLACED":
                 group.problems.append(f"{component.name} is not placed")
-        group.complete = not group.problems
-        if group.complete:
+        if not group.problems:
             boxes = [self.design.box(component) for component in group.members.values()]
             dbu = self.design.dbu
             group.centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / dbu,
                             (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / dbu)
+
+            # A group serves a fix only while its members stand together
+            for component in group.members.values():
+                x, y = self.design.centre(component)
+                spread = math.hypot(x - group.centre[0], y - group.centre[1])
+                if spread > GROUP_SPREAD_LIMIT_UM:
+                    group.problems.append(f"{component.name} stands {spread:.1f} um from the group's centre, "
+                                          f"over {GROUP_SPREAD_LIMIT_UM:.0f}")
+        group.complete = not group.problems
 
     def complete_groups(self):
         return [group for group in self.groups.values() if group.complete]
@@ -689,6 +699,16 @@ def item_wiring(level, report):
 
 
 def judge_scan(design, flop, net, loads, problem):
+    # Follow the chain through the buffers and delay cells that hold repair puts on a scan path
+    seen = set()
+    while len(loads) == 1 and loads[0][0] != "PIN" and net not in seen:
+        instance, pin = loads[0]
+        if not SCAN_PATH_CELL.match(design.components[instance].master) or pin != "A":
+            break
+        seen.add(net)
+        output = "X"
+        net = design.pin_net.get((instance, output))
+        loads = design.loads(net, (instance, output)) if net else []
     if len(loads) != 1:
         targets = ", ".join(f"{i} {p}" for i, p in loads[:3]) or "nothing"
         problem(f"{flop.name} Q drives {len(loads)} pins ({targets}), one scan input expected")
@@ -1133,6 +1153,12 @@ class DefText:
             start, end = self.nets[net]
             self.deleted.update(range(start, end + 1))
             self.edited.pop(net, None)
+
+    def move_component(self, name, dx, dy):
+        index = self.components[name]
+        match = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", self.lines[index])
+        moved = f"( {int(match.group(1)) + dx} {int(match.group(2)) + dy} )"
+        self.lines[index] = self.lines[index][:match.start()] + moved + self.lines[index][match.end():]
 
     def add_component(self, name, master, x, y, orient):
         self.added_components.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;")
