@@ -20,7 +20,11 @@ foreach {layer adjustment} $route_adjustments {
 # Keep every layer on its tracks, so that the overflow read below is the one that detailed routing meets. Allowed
 # off them, the top laid TopMetal1 wires between its tracks over the middle-column SRAMs, reported no overflow and
 # then left hundreds of TopMetal1 shorts.
-tee -variable route_log [list global_route_on_tracks -verbose -allow_congestion \
+set rounds {}
+if {[info exists route_congestion_rounds]} {
+    set rounds [list -congestion_iterations $route_congestion_rounds]
+}
+tee -variable route_log [list global_route_on_tracks -verbose -allow_congestion {*}$rounds \
     -congestion_report_file $out_dir/reports/5_1_congestion.rpt]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
     error "global route printed no congestion table"

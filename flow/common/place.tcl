@@ -17,12 +17,30 @@ puts "place: global placement done"
 # logic again around the fixed groups
 source $common_dir/spares.tcl
 global_placement -incremental -timing_driven -density $place_density
+
+# Free the groups for legalization, but those in the level's narrow strips, where it slid them apart along the rows
+set held 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [microns [$box xCenter]]
+    set y [microns [$box yCenter]]
+    set inside 0
+    foreach strip [spare_held_strips] {
+        lassign $strip x_low y_low x_high y_high
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+            set inside 1
+        }
+    }
+    if {$inside} {
+        incr held
+    } else {
         $inst setPlacementStatus PLACED
     }
 }
-puts "place: logic placed again around the spare groups"
+puts "place: logic placed again around the spare groups, $held spare cells held in narrow strips"
 
 # Stitch the chains by location, and check that their ends are constrained
 source $common_dir/scan_stitch.tcl

@@ -390,8 +390,8 @@ set places [lmap place $places {
     expr {[lindex $place 3] eq "" ? [lreplace $place 3 3 [lindex $spare_domains 0]] : $place}
 }]
 
-# Create each group: gates with inputs tied low, outputs open, and a working scan flop. Groups stand on legal sites
-# and stay fixed, so that the logic is placed again around them rather than pushed aside by legalization.
+# Create each group: gates with inputs tied low, outputs open, and a working scan flop. Groups stand on legal sites,
+# fixed while the logic is placed again around them.
 set pack_status FIRM
 set scan_enable_net [[$block findBTerm $scan_enable] getNet]
 set report [open $out_dir/spares.txt w]

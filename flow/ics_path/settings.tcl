@@ -77,14 +77,19 @@ proc spare_keepouts {} {
     return {}
 }
 
+proc spare_held_strips {} {
+    return {}
+}
+
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.25
 set macro_clock_pins {*_CLK}
 set macro_clock_buffer sg13g2_buf_8
 
-# Clock the SRAM this much before the mean register arrival, well inside the 0.7 ns skew limit
-set macro_clock_advance 0.4
+# Clock the SRAM this much before the mean register arrival. With 0.4 ns the partition's SRAM was the earliest
+# clock pin of both levels but the top's, and the skew over both levels left no room for the top's own spread.
+set macro_clock_advance 0.25
 
 # Post-tree repair
 set hold_margin 0.1

@@ -12,6 +12,24 @@ set_dont_use $dont_use
 # Lay the trunk and the H, and tap the top's own sinks off the centre
 source $design_dir/clock_trunk.tcl
 
+# Free the spare cells under the trunk buffers, for legalization to move them aside
+set freed 0
+foreach inst [$block getInsts] {
+    if {![string match clock_* [$inst getName]] || ![$inst isFixed]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach spare [$block getInsts] {
+        set other [$spare getBBox]
+        if {[string match spare_* [$spare getName]] && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] &&
+                [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+            $spare setPlacementStatus PLACED
+            incr freed
+        }
+    }
+}
+puts "cts: $freed spare cells under the trunk buffers freed"
+
 # Build trees on the taps, behind the clock gates and from the other clock ports. The trunk and the H stay as laid,
 # because the tree builder buffers every clock net that it is not told to leave.
 set other_clocks {}

@@ -134,6 +134,20 @@ proc spare_keepouts {} {
 }
 set spare_mouth_reach 100.0
 
+# The three rows under the south partitions, where legalization of the port buffers slid free groups apart by up
+# to 150 um. Groups there stay fixed; elsewhere they are freed after placement, since groups held in the west margin
+# pushed the port cells away from the channel mouth and the global route overflowed there.
+proc spare_held_strips {} {
+    set core [$::block getCoreArea]
+    set lowest [$core yMax]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $::partition_master} {
+            set lowest [expr {min($lowest, [[$inst getBBox] yMin])}]
+        }
+    }
+    return [list [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns $lowest]]]
+}
+
 # North and south partition boxes of one side
 proc partition_boxes {edge} {
     set core [$::block getCoreArea]
@@ -202,7 +216,7 @@ set pad_rows 3
 # Clock balance
 set clock_pad_cell sg13g2_buf_2
 set balance_tolerance 0.04
-set sram_clock_early 0.35
+set sram_clock_early 0.2
 
 # Post-tree repair
 set hold_margin 0.1
@@ -216,6 +230,10 @@ set supply_layers {TopMetal1 TopMetal2}
 # Leave every layer its full capacity. The strips beside the SRAM column and the channel mouths overflowed with
 # the partition's cuts (0.65 on Metal2, 0.5 on Metal3), and still with 0.1 on both.
 set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+
+# Let the global router spend up to 150 rounds on overflow. With its default of 50 and its early end, it stopped with
+# two tracks short at the west channel mouth, where every port wire of that edge turns into the channel.
+set route_congestion_rounds 150
 
 # Antenna repair after the global route
 set antenna_cell sg13g2_antennanp
