@@ -180,6 +180,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory check-floorplan-final" \
 	"$(MAKE) --no-print-directory check-spares-path" \
 	"$(MAKE) --no-print-directory check-spares-top" \
+	"$(MAKE) --no-print-directory check-spares-selftest" \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_path" \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_top" \
 	"$(MAKE) --no-print-directory report-ir" \

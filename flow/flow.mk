@@ -32,7 +32,7 @@ path_common = flow/flow.mk flow/common/setup.tcl flow/common/reports.tcl flow/ic
 path_floorplan_inputs = $(PATH_NETLIST) $(PATH_SDC) constraints/ics_path.views.sdc $(path_common) flow/ics_path/floorplan.tcl \
 	flow/ics_path/macros.tcl flow/ics_path/pins.tcl flow/ics_path/pdn.tcl flow/common/scan_swap.tcl
 path_place_inputs = $(PATH_DIR)/floorplan.stamp $(path_common) flow/common/place.tcl flow/common/spares.tcl \
-	flow/common/scan_stitch.tcl
+	flow/ics_path/spares.tcl flow/common/scan_stitch.tcl
 
 .PHONY: floorplan-path place-path
 floorplan-path: $(PATH_DIR)/2_floorplan.odb $(PATH_DIR)/2_floorplan.def

@@ -12,6 +12,9 @@ proc distance {x1 y1 x2 y2} {
     return [expr {hypot($x1 - $x2, $y1 - $y2)}]
 }
 
+# The level's own queries: its grid region, channel ends, keep-outs and held strips
+source $::env(DESIGN_DIR)/spares.tcl
+
 # Follow a clock net back through buffers and inverters to its port, or "" behind a clock gate
 proc ungated_port {net} {
     for {set depth 0} {$depth < 64} {incr depth} {

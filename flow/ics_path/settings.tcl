@@ -64,23 +64,6 @@ set spare_tie_fanout 8
 set spare_group_width 26.0
 set revision_cells 0
 
-proc spare_grid_region {} {
-    set core [$::block getCoreArea]
-    return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
-}
-
-proc spare_channel_ends {} {
-    return {}
-}
-
-proc spare_keepouts {} {
-    return {}
-}
-
-proc spare_held_strips {} {
-    return {}
-}
-
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.25

@@ -44,7 +44,7 @@ top_common = flow/flow.mk flow/ics_top/top.mk flow/common/setup.tcl flow/common/
 top_floorplan_inputs = $(TOP_NETLIST) $(TOP_SDC) constraints/ics_top.views.sdc $(view_files) $(top_common) flow/ics_top/floorplan.tcl \
 	flow/ics_top/macros.tcl flow/ics_top/pins.tcl flow/ics_top/pdn.tcl flow/common/scan_swap.tcl
 top_place_inputs = $(TOP_DIR)/floorplan.stamp $(top_common) flow/common/place.tcl flow/common/spares.tcl \
-	flow/common/scan_stitch.tcl
+	flow/ics_top/spares.tcl flow/common/scan_stitch.tcl
 
 .PHONY: floorplan-top place-top flat-timing-place
 floorplan-top: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def $(TOP_DIR)/2_floorplan.png
