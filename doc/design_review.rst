@@ -167,3 +167,49 @@ gave the bus side's lag after the sweep for ID and the settings registers
 only, while release 1.0 refuses every register until it has seen the sweep
 end. The specification now gives the lag for every register (Access
 timing), and the ``resets`` and ``bist`` clip runs check it edge by edge.
+
+Release 2.0 review
+------------------
+
+The plan's section on release 2.0 was reviewed once against the statement
+of work and the whole plan. Some area figures of the findings were
+estimates, and the fixes were checked against the floorplan's real sizes.
+The plan carries every fix. From release 2.0 the clip runs of release 1.1
+are part of the bench in ``tb/`` and run on the 2.0 RTL, with the VERSION
+runs chained as ``+version=NAME``.
+
+========  ========  ==============================================  ==============================================  ======================================
+ID        Severity  Failing case                                    Fix                                             Covered by
+========  ========  ==============================================  ==============================================  ======================================
+SPARE-1   serious   A driver reads 0x00C while rst_n is held or     VERSION is answered on the bus side, in the     ``adapt_toggle`` with ``resets`` and
+                    during the sweep. A VERSION that shared ID's    pclk domain, and a read of it never ends with   ``delay_split`` with ``bist``: reads
+                    path would end with PSLVERR, the sign of        PSLVERR once presetn is high.                   with rst_n held, every cycle from F-2
+                    release 1.x, and the driver would ignore                                                        to F+21 of the sweep, during BIST,
+                    RX_CLIP0 and RX_CLIP1 on a 2.0 part.                                                            after presetn alone and rst_n alone,
+                                                                                                                    writes of VERSION and ID.
+SPARE-2   serious   A plain grid clear of the halos puts no group   Groups by query: port register clusters, the    The spare check on both final
+                    in the channels or margins, where the port      channel mouths, a grid over the middle column   databases (``make check-spares-path``,
+                    registers and the clip logic stand, and the     and the partition's rows, and any row out of    ``check-spares-top``), failing once
+                    nearest group is 750 um away.                   reach. No cell over 150 um from a group, at     with one group removed
+                                                                    most 5% of the placed cells.                    (``check-spares-selftest``).
+SPARE-3   serious   A spare flop that joins the nearest leaf net    Spare flops are clocked from the start by the   The spare check's clock item, which
+                    in an ECO can land behind a clock gate.         ungated clock of their domain, with its         lists every spare flop with its leaf
+                                                                    synchronized reset.                             net and traces it to clk or pclk
+                                                                                                                    through no clock gate.
+SPARE-4   serious   A used spare flop keeps its tied scan data and  Spare flops are in their domain's chains from   Scan shift simulation of the final
+                    enable, and checks that count spares apart      the start, D tied low, and every check counts   netlists through every chain
+                    pass it, so full scan is lost unseen.           them like any other flop.                       (``make check-scan-shift``), spare
+                                                                                                                    flops included.
+SPARE-5   serious   An ECO starts from a rebuilt database that may  The release record gives the checksums of both  The release 2.0 record with the
+                    differ from the masks' base layers.             levels' GDS and DEF, and ``tools/README.rst``   checksums; the first metal-only
+                                                                    the tool versions of that build.                ECO's start step.
+SPARE-6   minor     One tie driving 24 pins, under dont_touch,      No tie cell drives more than eight pins.        The spare check's wiring item, and
+                    breaks a fanout limit below 24.                                                                 sign-off's electrical checks at both
+                                                                                                                    levels.
+SPARE-7   minor     The unused tie of a revision cell can be        Both ties are kept in synthesis and are         Count of revision cells and their
+                    removed by synthesis, so its bit could never    dont_touch in the layout, under revision_.      ties in the netlist, and the spare
+                    change.                                                                                         check's revision item at the GDS.
+SPARE-8   minor     The tie outputs are on Metal1, so a fix in      No change: any ECO that uses a spare changes    None.
+                    upper metal alone still needs the Metal1 and    those masks too.
+                    Via1 masks to change METAL.
+========  ========  ==============================================  ==============================================  ======================================
