@@ -194,6 +194,13 @@ signoff: final-path final-top
 	done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
+# Prove that the build holds the base layers of release 2.0, as a metal-only ECO must before it starts: the final
+# GDS and DEF of both levels against the checksums of the release record
+BASE_LAYERS ?= runs/release-9/base-layers.sha256
+.PHONY: check-base-layers
+check-base-layers:
+	cd $(BUILD) && sha256sum --strict --check $(abspath $(BASE_LAYERS))
+
 # Pictures of the routed levels from their GDS, without the supply grid and with the blocks outlined.
 # TopVia2 and TopMetal2 (133, 134) carry only the supply. The grid's Metal5 straps are 2 um wide and its TopMetal1
 # straps 4 um or more, wider than any signal wire (0.4 um and 1.64 um), so the width tells them apart. Every cell's

@@ -6,7 +6,7 @@ report_config_ics_path = ics_path
 report_config_ics_top = $(TOP_CONFIG)
 REPORT_FINALS = $(foreach dir,$(PATH_DIR) $(CHECK_TOP_DIR),$(addprefix $(dir)/,final.odb final.def final.v final.gds))
 
-# The merged top GDS carries the date of its merge, so its hash changes with every merge. No report reads it.
+# No report reads the merged top GDS, so a change of it alone does not make a sign-off run again
 REPORT_UNREAD = $(CHECK_TOP_DIR)/final.gds
 
 # The specification's supply, and its static drop limit for both levels at 1.25 times the workload
