@@ -79,3 +79,17 @@ eco-rx-clip-1-t7,ics_top_rx_clip,d96d74b,signoff,0.174,0,0.093,,0,434510,26901,r
 release-8,ics_path,89b9df0,signoff,0.964,0,0.096,0,0,262128,14345,clean clone; make signoff of three configurations 0 steps failed; PASS (29 passed); same layout and figures as release-7; --release PASS at 59a0e53
 release-8,ics_top,89b9df0,signoff,0.175,0,0.093,0,0,433469,26822,clean clone; same GDS checksum as release 1.0; PASS (30 passed); EM PASS 92.2% (100.6% on the drop run's currents recorded; tool item em-top); --release PASS at 59a0e53
 release-8,ics_top_rx_clip,89b9df0,signoff,0.174,0,0.093,0,0,434511,26901,clean clone; ECO on the release 1.0 top (79 cells added, 0 moved, 340 nets routed again); PASS (31 passed; goals and frozen pass); EM PASS 92.2% (100.7% recorded); IR 1.119% at 1.25x; --release PASS (32 passed) at 59a0e53; strict antenna 0 markers; density minimums left to fill
+spares-1-t1,ics_top,working tree after 05bca0a,grt,,,,0,,,,first spare stage; groups legalized where packed; rows sampled by list order; north port registers left out of reach
+spares-1-t2,ics_top,working tree after 05bca0a,grt,0.631,0,0.299,587,,,,rows sampled by height; pclk groups at the APB port registers; overflow at the west channel mouth
+spares-1-t3,ics_top,working tree after 05bca0a,grt,0.428,0,0.320,288,,,,no group at the channels' margin ends; still at the west mouth
+spares-1-t4,ics_top,working tree after 05bca0a,cts,,,,,,,,groups fixed through incremental placement; a trunk buffer stood on a fixed group and legalization stopped
+spares-1-t5,ics_top,working tree after 05bca0a,grt,-0.086,-0.086,0.302,2,,,,groups freed after incremental placement; two tracks over at the west mouth
+spares-1-t6,ics_top,working tree after 05bca0a,grt,-0.701,,0.340,120,,,,margin rows at the mouths at 50% density; port cells spread farther; dropped
+spares-1-t7,ics_top,9d5d0cd,final,0.642,0,0.055,0,0,,26171,no group within 100 um of a mouth in the margins; sign-off timing; flat skew 0.882 ns (fail); south-row groups slid apart
+spares-1-t8,ics_top,working tree after 9d5d0cd,grt,0.836,0,0.261,4,,,,groups fixed throughout; each SRAM padded on its own (150 pads); partition SRAM advance 0.25 ns
+spares-1-t9,ics_top,working tree after 9d5d0cd,grt,-1.357,-1.357,0.350,2,,,,one SRAM group again; top SRAM early 0.2 ns
+spares-1-t10,ics_top,working tree after 9d5d0cd,grt,-1.357,-1.357,0.350,2,,,,global router allowed 150 rounds; stalled at 6 tracks and ended at 2
+spares-1-t11,ics_top,8e738f3,final,0.593,0,0.087,0,0,434023,26752,groups fixed only in the south rows; sign-off timing; flat skew 0.541 ns; spare check passes
+spares-1-t11,ics_path,8e738f3,final,0.985,0,0.098,0,0,263990,14036,partition SRAM advance 0.25 ns; 21 groups; sign-off timing
+release-9,ics_path,cc55698,signoff,0.985,0,0.098,0,0,263990,14036,clean clone; make signoff 0 steps failed; PASS (29 passed); 294 spare cells (13742 without); EM 81.2% (91.4% on drop-run currents); same GDS and DEF as the working build of 8e738f3
+release-9,ics_top,cc55698,signoff,0.593,0,0.087,0,0,434023,26752,clean clone; PASS (30 passed); skew 0.541 ns insertion 3.520 ns; 966 spare cells (25786 without); EM 84.6% (106.0% recorded; tool item em-top); IR 1.067% at 1.25x; spare check and self-test pass
