@@ -177,9 +177,10 @@ cell, so a metal-only release changes METAL together with its fix.
 
 VERSION is decoded and answered on the bus side, from constants, and needs
 no crossing. Once presetn is high a read of it ends OKAY, whatever rst_n,
-the initialization sweep or BIST are doing. It is read back at once, as the
-settings registers are, and waits only while the bus side finishes an
-access that presetn cut short. A write to VERSION ends with PSLVERR and
+the initialization sweep or BIST are doing. It is answered without a
+crossing, as the settings registers are, and after presetn it can take wait
+states while the bus side finishes an access that the reset cut short. No
+count of wait states is specified. A write to VERSION ends with PSLVERR and
 changes nothing.
 
 Releases 1.0 and 1.1 end every access to 0x00C with PSLVERR, so a driver

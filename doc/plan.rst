@@ -645,3 +645,8 @@ no RTL change: every timing, layout and deck check passed, and the misses lay
 in configuration and tests. From here on a change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit message, and
 CI runs the coverage check as well.
+
+Release 2.0 changed the RTL once, at commit ``45d2b8f``: it takes in the
+receive clip flags of release 1.1 and adds VERSION with its revision cells
+(review finding SPARE-1). The RTL is frozen again at that commit, and fixes
+after release 2.0 are metal-only changes on its databases.
