@@ -39,6 +39,10 @@ set_io_pin_constraint -pin_names $south_names -region bottom:$column_left-$colum
 # Use every track of both layers, since the channel mouth is narrow
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 1 -min_distance_in_tracks
 
+# Put every pin back where release 1.0 has it, so that a chip takes this release in place of 1.x. The placer above
+# follows the netlist, and the release 2.0 netlist moved 233 of the 264 pins along their edges.
+source $design_dir/pin_places.tcl
+
 # Check the edge and stretch of every pin
 set die [$block getDieArea]
 set placed 0

@@ -42,7 +42,7 @@ top_env = DESIGN=ics_top DESIGN_DIR=flow/ics_top OUT=$(TOP_DIR) NETLIST=$(TOP_NE
 
 top_common = flow/flow.mk flow/ics_top/top.mk flow/common/setup.tcl flow/common/reports.tcl flow/ics_top/settings.tcl
 top_floorplan_inputs = $(TOP_NETLIST) $(TOP_SDC) constraints/ics_top.views.sdc $(view_files) $(top_common) flow/ics_top/floorplan.tcl \
-	flow/ics_top/macros.tcl flow/ics_top/pins.tcl flow/ics_top/pdn.tcl flow/common/scan_swap.tcl
+	flow/ics_top/macros.tcl flow/ics_top/pins.tcl flow/ics_top/pin_places.tcl flow/ics_top/pdn.tcl flow/common/scan_swap.tcl
 top_place_inputs = $(TOP_DIR)/floorplan.stamp $(top_common) flow/common/place.tcl flow/common/spares.tcl \
 	flow/ics_top/spares.tcl flow/common/scan_stitch.tcl
 
