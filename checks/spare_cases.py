@@ -407,6 +407,24 @@ def case_hold_buffer(text, design):
     text.connect(*load, "spare_000_scan_held")
 
 
+def case_flop_sized(text, design):
+    text.set_master("spare_001_flop", "sg13g2_sdfrbpq_2")
+
+
+def case_flop_sized_gds(layout, top, design):
+    reference = find_reference(layout, top, design, "spare_001_flop")
+    reference.cell_index = (layout.cell("sg13g2_sdfrbpq_2") or layout.create_cell("sg13g2_sdfrbpq_2")).cell_index()
+
+
+def case_flop_other(text, design):
+    text.set_master("spare_001_flop", "sg13g2_sdfrbp_1")
+
+
+def case_flop_other_gds(layout, top, design):
+    reference = find_reference(layout, top, design, "spare_001_flop")
+    reference.cell_index = (layout.cell("sg13g2_sdfrbp_1") or layout.create_cell("sg13g2_sdfrbp_1")).cell_index()
+
+
 def case_member(text, design):
     text.remove_component("spare_001_mux2")
 
@@ -454,6 +472,8 @@ CASES = [
     ("multiplexer removed from the DEF", case_member, None, {DISTANCE, WIRING, GDS}),
     ("group member 100 um from its group", case_spread, case_spread_gds, {DISTANCE, WIRING}),
     ("flop Q through a hold delay cell", case_hold_buffer, None, set()),
+    ("flop sized up by repair", case_flop_sized, case_flop_sized_gds, set()),
+    ("flop of another scan cell", case_flop_other, case_flop_other_gds, {DISTANCE, WIRING}),
     ("GDS reference moved one site", None, case_moved, {GDS}),
     ("GDS reference mirrored", None, case_flipped, {GDS}),
     ("extra tie-low in the GDS", None, case_extra, {GDS}),

@@ -28,6 +28,8 @@ GROUP = {
     "tie_1": ("sg13g2_tielo", (), "L_LO"),
     "tie_2": ("sg13g2_tielo", (), "L_LO"),
 }
+# The flow leaves spare flops free for the tree and its repair, which may size one up
+FLOP_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 TIE_ROLES = ("tie_0", "tie_1", "tie_2")
 TIE_PIN = "L_LO"
 TIE_FANOUT = 8
@@ -64,6 +66,10 @@ class Unjudged(Exception):
 
 class FormatError(Exception):
     pass
+
+
+def fits(role, master):
+    return master in FLOP_MASTERS if role == "flop" else master == GROUP[role][0]
 
 
 def plain(name):
@@ -506,7 +512,7 @@ class Level:
             group.problems.append(f"lacks {', '.join(missing)}")
         for role, component in group.members.items():
             master = GROUP[role][0]
-            if component.master != master:
+            if not fits(role, component.master):
                 group.problems.append(f"{component.name} is {component.master}, not {master}")
             if component.status == "UNPLACED":
                 group.problems.append(f"{component.name} is not placed")
@@ -530,7 +536,7 @@ class Level:
 
     def spare_flops(self):
         flops = [component for name, component in self.spares.items()
-                 if name.endswith("_flop") and component.master == GROUP["flop"][0]]
+                 if name.endswith("_flop") and fits("flop", component.master)]
         return sorted(flops, key=lambda component: component.name)
 
     def measured_cells(self):
@@ -667,7 +673,7 @@ def item_wiring(level, report):
 
         # Gate inputs on the group's own ties, outputs open
         for role, component in sorted(group.members.items()):
-            if role in TIE_ROLES or component.master != GROUP[role][0]:
+            if role in TIE_ROLES or not fits(role, component.master):
                 continue
             _, inputs, output = GROUP[role]
             for pin in inputs:
@@ -875,7 +881,8 @@ def item_gds(level, report, stream):
     if stream is None:
         raise Unjudged("no GDS read")
     wanted = list(level.spares.values()) + list(level.revisions.values())
-    masters = sorted({c.master for c in wanted} | {GROUP[r][0] for r in GROUP} | set(REVISION_MASTERS.values()))
+    masters = sorted({c.master for c in wanted} | {GROUP[r][0] for r in GROUP} | set(FLOP_MASTERS)
+                     | set(REVISION_MASTERS.values()))
 
     # Every spare and revision tie at its place
     remaining = {name: Counter(stream.references.get(name, Counter())) for name in masters}
@@ -1159,6 +1166,11 @@ class DefText:
         match = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", self.lines[index])
         moved = f"( {int(match.group(1)) + dx} {int(match.group(2)) + dy} )"
         self.lines[index] = self.lines[index][:match.start()] + moved + self.lines[index][match.end():]
+
+    def set_master(self, name, master):
+        index = self.components[name]
+        words = self.lines[index].split()
+        self.lines[index] = self.lines[index].replace(f" {words[2]} ", f" {master} ", 1)
 
     def add_component(self, name, master, x, y, orient):
         self.added_components.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;")
