@@ -321,8 +321,8 @@ Release 2.0
 ~~~~~~~~~~~
 
 Release 2.0 was laid out again with spare cells, and its figures are from
-``make signoff`` and ``make reports`` in a clean clone of commit ``cc55698``
-(run release-9). The partition draws 23.07 mW and the top 133.58 mW with its
+``make signoff`` and ``make reports`` in a clean clone of commit ``f8d6c5f``
+(run release-9). The partition draws 23.07 mW and the top 132.95 mW with its
 partitions at the workload. Percentages are of the allowed density at 1.25
 times the workload's current, judged with each supply pin as its rail and
 recorded on the drop run's own currents:
@@ -331,26 +331,27 @@ recorded on the drop run's own currents:
 Item                         Partition,      Partition,      Top, judged     Top, recorded
                              judged          recorded
 ===========================  ==============  ==============  ==============  ==============
-Metal1 rails and links       81.2% VDD       91.4% VSS link  84.6% VDD       106.0% VSS link
-Via1 to Via4 stacks          25.4%           21.7%           35.7%           34.6%
-Metal4 SRAM pins             2.4%            2.4%            26.2%           26.1%
-Metal5 SRAM straps           1.7%            1.7%            12.2%           12.1%
-TopVia1                      7.3%            6.2%            12.3%           12.2%
+Metal1 rails and links       81.2% VDD       91.4% VSS link  89.6% VSS       127.2% VSS link
+Via1 to Via4 stacks          25.4%           21.7%           28.6%           28.7%
+Metal4 SRAM pins             2.4%            2.4%            24.9%           24.9%
+Metal5 SRAM straps           1.7%            1.7%            11.9%           11.9%
+TopVia1                      7.3%            6.2%            11.5%           11.5%
 TopMetal1                    0.9%            0.9%            48.9%           48.9%
-TopVia2                      none            none            24.0%           24.0%
+TopVia2                      none            none            24.0%           23.9%
 TopMetal2                    none            none            39.8%           39.8%
-verdict                      PASS            none over       PASS            2 items over
+verdict                      PASS            none over       PASS            6 items over
 ===========================  ==============  ==============  ==============  ==============
 
 Both levels pass. The partition's worst rail is a VDD row at (59.04, 219.24)
-with 53.0 uA, and the top's the VDD row of the south margin at (96.48, 7.56)
-with 55.2 uA. On the drop run's own currents the top reads 106.0% on a
-Metal1 link in a finger of a reference window flop at (1489.34, 865.62),
-rail current that runs through the cell's terminals in the solver's
-network; it stays in ``signoff/pending`` as row em-top. Of the fingers, not
-judged, the partition's clock root buffer (sg13g2_buf_16) would carry 129.1%
-with its whole current in one finger and 10.8% split evenly, and the top's
-trunk buffer 117.7% and 9.8%.
+with 53.0 uA, and the top's the VSS row of the south margin at (797.28,
+11.34) with 58.4 uA, beside the middle column's west end. On the drop run's
+own currents the top reads 127.2% on a Metal1 link in a finger of a spare
+multiplexer in the south rows at (644.53, 11.34), rail current that runs
+through the cell's terminals in the solver's network; it stays in
+``signoff/pending`` as row em-top. Of the fingers, not judged, the top's
+worst is a clock tree buffer (sg13g2_buf_8) at 141.1% of the allowed density
+with its whole current in its narrowest finger and 23.5% split evenly, and
+the partition's clock root buffer (sg13g2_buf_16) 129.1% and 10.8%.
 
 The static drop at the workload, from the same runs:
 
@@ -358,8 +359,8 @@ The static drop at the workload, from the same runs:
 Level                  Power       VDD                 VSS
 =====================  ==========  ==================  ==================
 partition              23.07 mW    0.952 mV, 0.079%    1.178 mV, 0.098%
-top                    133.58 mW   9.293 mV, 0.774%    8.711 mV, 0.726%
-sum at 1.25 times                  12.806 mV, 1.067%   12.361 mV, 1.030%
+top                    132.95 mW   7.329 mV, 0.611%    9.705 mV, 0.809%
+sum at 1.25 times                  10.351 mV, 0.863%   13.604 mV, 1.134%
 limit                              24.0 mV, 2%         24.0 mV, 2%
 =====================  ==========  ==================  ==================
 
@@ -482,10 +483,10 @@ Open items
 
 * n and Ea of Black's equation are assumed (n = 2, Ea = 0.9 eV). The foundry's
   figures are needed, and the derating stays open until they are in.
-* On the drop run's own currents the top of release 2.0 reads 106.0% on one
-  pin link (``signoff/pending``, row em-top, a tool item), rail current that
-  the solver's terminal model passes through the cell. The check's solve
-  with each supply pin as its rail passes at 84.6%. Any change to the top's
+* On the drop run's own currents the top of release 2.0 reads 127.2% on one
+  pin link, six links over in all (``signoff/pending``, row em-top, a tool
+  item), rail current that the solver's terminal model passes through the
+  cell. The check's solve with each supply pin as its rail passes at 89.6%. Any change to the top's
   clock tree or placement must be judged again with the partitions' current
   in the run (``signoff run ... --only levels,power,ir``). Without the
   levels group the partitions count with no power.
