@@ -91,5 +91,7 @@ spares-1-t9,ics_top,working tree after 9d5d0cd,grt,-1.357,-1.357,0.350,2,,,,one 
 spares-1-t10,ics_top,working tree after 9d5d0cd,grt,-1.357,-1.357,0.350,2,,,,global router allowed 150 rounds; stalled at 6 tracks and ended at 2
 spares-1-t11,ics_top,8e738f3,final,0.593,0,0.087,0,0,434023,26752,groups fixed only in the south rows; sign-off timing; flat skew 0.541 ns; spare check passes
 spares-1-t11,ics_path,8e738f3,final,0.985,0,0.098,0,0,263990,14036,partition SRAM advance 0.25 ns; 21 groups; sign-off timing
-release-9,ics_path,cc55698,signoff,0.985,0,0.098,0,0,263990,14036,clean clone; make signoff 0 steps failed; PASS (29 passed); 294 spare cells (13742 without); EM 81.2% (91.4% on drop-run currents); same GDS and DEF as the working build of 8e738f3
-release-9,ics_top,cc55698,signoff,0.593,0,0.087,0,0,434023,26752,clean clone; PASS (30 passed); skew 0.541 ns insertion 3.520 ns; 966 spare cells (25786 without); EM 84.6% (106.0% recorded; tool item em-top); IR 1.067% at 1.25x; spare check and self-test pass
+release-9-cc55698,ics_path,cc55698,signoff,0.985,0,0.098,0,0,263990,14036,clean clone; make signoff 0 steps failed; PASS (29 passed); 294 spare cells (13742 without); EM 81.2% (91.4% on drop-run currents); same GDS and DEF as the working build of 8e738f3
+release-9-cc55698,ics_top,cc55698,signoff,0.593,0,0.087,0,0,434023,26752,superseded: the top pins had moved from their release 1.0 places; clean clone; PASS (30 passed); skew 0.541 ns insertion 3.520 ns; 966 spare cells (25786 without); EM 84.6% (106.0% recorded; tool item em-top); IR 1.067% at 1.25x; spare check and self-test pass
+spares-1-t12,ics_top,173a99f,final,0.476,0,0.089,0,0,,26385,top pins held at their release 1.0 places; sign-off timing; skew 0.533 ns insertion 3.643 ns; one spare flop sized up by repair
+spares-1-t13,ics_top,working tree after 173a99f,grt,,,,2,,,,spare flops dont_touch after the tree; the partition changed and the top overflowed at global route; dropped

@@ -6,9 +6,8 @@ stage of ``flow/common/spares.tcl`` after global placement. Each trial below
 was built with ``make final-path final-top THREADS=8`` from the commit or
 working tree named, in a build folder of its own, and judged at global
 route, or at the project's clock check on the routed design where it got
-that far. The partition is the same in every trial but the last two, whose
-partition SRAM is clocked later (trial 8 on), and it routed clean in all of
-them.
+that far. The partition routed clean in every trial; it changed at trial 8,
+where its SRAM is clocked later, and in trial 13 alone after that.
 
 Trials
 ------
@@ -41,7 +40,14 @@ Trials
 10  The global router allowed 150 rounds       66      2         -1.357    The router stalled at 6 tracks and ended at
                                                                            2 after 48 rounds.
 11  Groups fixed only in the south rows,       69      0         1.012     Routed clean; skew 0.541 ns; spare check
-    freed elsewhere after placement                                        passes at both levels.
+    freed elsewhere after placement                                        passes at both levels. But the top's pins
+                                                                           had moved (below).
+12  Top pins held at their release 1.0         67      0         n/a       Routed clean; skew 0.533 ns. Repair sized a
+    places                                                                 spare flop up, and the check held its group
+                                                                           incomplete.
+13  Spare flops dont_touch after the tree      67      2         n/a       The partition changed too, its views with
+                                                                           it, and the top's route overflowed.
+                                                                           Dropped: the check takes either drive.
 ==  =========================================  ======  ========  ========  ==============================================
 
 The figures come from the stage reports of the flow (``3_place``,
@@ -89,10 +95,22 @@ estimate gives all SRAM leaves the same arrival within 10 ps, and it cost
 0.25 ns in the partition, and hold repair buys the rest of the SRAM inputs'
 hold with delay cells.
 
+The top's pins
+--------------
+
+The pin placer of the top's floorplan follows the netlist, and with the 2.0
+netlist it put 233 of the 264 signal pins elsewhere along their edges than
+release 1.0 has them, within the same regions and layers. The generated
+tables of the integration guide showed it after the second clean-clone
+build (``release-9.rst``). ``flow/ics_top/pins.tcl`` now puts every pin back
+at its release 1.0 place (trial 12), from ``flow/ics_top/pin_places.tcl``,
+which ``flow/ics_top/pin_places.py`` writes from release 1.0's routed DEF.
+The partition's pins had not moved.
+
 Result
 ------
 
-Trial 11, from commit ``8e738f3``:
+Trial 11, from commit ``8e738f3``, before the pins were held:
 
 =========================================  ==============  ==============
 Figure                                     ics_path        ics_top
@@ -110,5 +128,8 @@ flat clock skew and insertion              0.541 ns        3.520 ns
 Skew and insertion are over both levels, from ``make check-clock
 STAGE=final``. The spare counts and distances are from ``make
 check-spares-path check-spares-top``; the timing from ``signoff run
---only timing`` at both levels. The whole sign-off of these databases is in
-the release record.
+--only timing`` at both levels. Trial 12 (commit ``f8d6c5f``, release 2.0)
+left the partition as it was and gave the top 67 groups of 938 spare cells,
+no cell over 133.4 um from a group, setup 0.476 and hold 0.089 ns at
+sign-off's timing, and 0.533 ns of skew at 3.643 ns of insertion; its whole
+sign-off is in the release record.
