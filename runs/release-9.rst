@@ -218,7 +218,8 @@ Continuous integration
 ``.ci/run`` in a clean clone of ``f8d6c5f`` with an empty HOME ended with
 ``ci: all checks passed`` in 8 minutes 8 seconds (21:22 to 21:31 UTC),
 beside this build's ``make signoff``. It passed in clean clones of
-``986f78c`` (11 minutes 58 seconds) and of CI_FINAL too.
+``986f78c`` (11 minutes 58 seconds) and of ``8c5bf5d``, which adds this
+record (8 minutes 27 seconds, with nothing else running).
 
 Not run
 -------
