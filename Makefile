@@ -11,15 +11,22 @@ BUILD ?= build
 RTL_DIR ?= rtl
 PATH_DIR := $(BUILD)/ics_path
 TOP_DIR := $(BUILD)/ics_top
+OUT_RANGE_DIR := $(BUILD)/ics_top_out_range
+OUT_RANGE_SRC := $(BUILD)/eco/out_range
 
-# The top that the project's checks and reports read, with its folder, RTL, design description and bench list. Release
-# 2.0 has one, ics_top; a metal-only ECO on it adds its own configuration beside it.
+# The top that the project's checks and reports read, with its folder, RTL, design description and bench list: the
+# release 2.0 top (ics_top), or the metal-only ECO of release 2.1 on it (ics_top_out_range)
 TOP_CONFIG ?= ics_top
 top_dir_ics_top = $(TOP_DIR)
+top_dir_ics_top_out_range = $(OUT_RANGE_DIR)
 top_rtl_ics_top = $(RTL_DIR)
+top_rtl_ics_top_out_range = $(OUT_RANGE_SRC)/rtl
 top_design_ics_top = designs/ics_top.json
+top_design_ics_top_out_range = designs/ics_top_out_range.json
 top_bench_list_ics_top = tb/ics_top_tb.f
+top_bench_list_ics_top_out_range = $(OUT_RANGE_SRC)/ics_top_tb.f
 top_suffix_ics_top =
+top_suffix_ics_top_out_range = -out-range
 CHECK_TOP_DIR = $(top_dir_$(TOP_CONFIG))
 CHECK_TOP_RTL = $(top_rtl_$(TOP_CONFIG))
 CHECK_SUFFIX = $(top_suffix_$(TOP_CONFIG))
@@ -110,6 +117,7 @@ include checks/em.mk
 include checks/decks.mk
 include checks/reports.mk
 include checks/spares.mk
+include eco/out_range/out_range.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
 equiv-path-place: $(PATH_DIR)/equiv-place/passed

@@ -1,0 +1,125 @@
+{
+  "top": "ics_top",
+  "files": [
+    "build/eco/out_range/rtl/ics_apb_access_bus.v",
+    "build/eco/out_range/rtl/ics_apb_access_sample.v",
+    "build/eco/out_range/rtl/ics_apb_bridge.v",
+    "build/eco/out_range/rtl/ics_apb_settings_bus.v",
+    "build/eco/out_range/rtl/ics_apb_settings_sample.v",
+    "build/eco/out_range/rtl/ics_apb_slave.v",
+    "build/eco/out_range/rtl/ics_bist_control.v",
+    "build/eco/out_range/rtl/ics_bist_march.v",
+    "build/eco/out_range/rtl/ics_clock_gate.v",
+    "build/eco/out_range/rtl/ics_coef_loader.v",
+    "build/eco/out_range/rtl/ics_crossbar.v",
+    "build/eco/out_range/rtl/ics_frame_control.v",
+    "build/eco/out_range/rtl/ics_init_sweep.v",
+    "build/eco/out_range/rtl/ics_path.v",
+    "build/eco/out_range/rtl/ics_path_bist.v",
+    "build/eco/out_range/rtl/ics_path_cmul.v",
+    "build/eco/out_range/rtl/ics_path_coef.v",
+    "build/eco/out_range/rtl/ics_path_correlator.v",
+    "build/eco/out_range/rtl/ics_path_csa.v",
+    "build/eco/out_range/rtl/ics_path_delay.v",
+    "build/eco/out_range/rtl/ics_path_filter.v",
+    "build/eco/out_range/rtl/ics_path_frame.v",
+    "build/eco/out_range/rtl/ics_receive_pipe.v",
+    "build/eco/out_range/rtl/ics_ref_correlator.v",
+    "build/eco/out_range/rtl/ics_reset_sync.v",
+    "build/eco/out_range/rtl/ics_revision_cell.v",
+    "build/eco/out_range/rtl/ics_sample_registers.v",
+    "build/eco/out_range/rtl/ics_solve_control.v",
+    "build/eco/out_range/rtl/ics_solver.v",
+    "build/eco/out_range/rtl/ics_solver_collect.v",
+    "build/eco/out_range/rtl/ics_solver_diagonal.v",
+    "build/eco/out_range/rtl/ics_solver_leader.v",
+    "build/eco/out_range/rtl/ics_solver_update.v",
+    "build/eco/out_range/rtl/ics_solver_writeback.v",
+    "build/eco/out_range/rtl/ics_sram_256x32_2p.v",
+    "build/eco/out_range/rtl/ics_sram_256x48.v",
+    "build/eco/out_range/rtl/ics_sram_64x64.v",
+    "build/eco/out_range/rtl/ics_sync.v",
+    "build/eco/out_range/rtl/ics_top.v",
+    "build/eco/out_range/rtl/ics_transmit_pipe.v"
+  ],
+  "inc": [
+    "build/eco/out_range/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.233,
+      "target_ns": 7.233
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ics_top_tb",
+    "files": [
+      "build/eco/out_range/tb/monitors/ics_monitor_pkg.sv",
+      "build/eco/out_range/tb/monitors/ics_apb_response_monitor.sv",
+      "build/eco/out_range/tb/ics_top_tb.sv"
+    ],
+    "inc": [
+      "build/eco/out_range/rtl"
+    ],
+    "data": [
+      "build/eco/out_range/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +cases=build/eco/out_range/tests/cases",
+      "+test=converge +cases=build/eco/out_range/tests/cases",
+      "+test=delay_edges +cases=build/eco/out_range/tests/cases",
+      "+test=delay_split +version=bist +cases=build/eco/out_range/tests/cases",
+      "+test=strobe_errors +rx_clip=levels +cases=build/eco/out_range/tests/cases",
+      "+test=adapt_toggle +version=resets +cases=build/eco/out_range/tests/cases",
+      "+test=quiet_burst +cases=build/eco/out_range/tests/cases",
+      "+test=hold_change +cases=build/eco/out_range/tests/cases",
+      "+test=resets +rx_clip=resets +cases=build/eco/out_range/tests/cases",
+      "+test=apb_map +rx_clip=clear +cases=build/eco/out_range/tests/cases",
+      "+test=bist +rx_clip=bist +cases=build/eco/out_range/tests/cases",
+      "+test=bist_fault +stuck_sram=u_path_00 +cases=build/eco/out_range/tests/cases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/canceller.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "ics_path"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ics_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": 6
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
