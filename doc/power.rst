@@ -353,6 +353,28 @@ worst is a clock tree buffer (sg13g2_buf_8) at 141.1% of the allowed density
 with its whole current in its narrowest finger and 23.5% split evenly, and
 the partition's clock root buffer (sg13g2_buf_16) 129.1% and 10.8%.
 
+The partition's rise from 54.0% in release 1.x to 81.2% comes from its clock
+tree (run em-6). The synthesized netlist, floorplan, grid and feed points are
+the same in both releases. On the placement of release 2.0, which spreads the
+logic again around the fixed spare groups, the tree builder found no tree with
+skew on purpose inside the 0.25 ns skew limit and built a balanced tree of
+buffers alone. That tree has 401 cells in place of 962, twelve of them
+sg13g2_buf_16, and draws about the same 2.8 mA through fewer and stronger
+cells. At (59.04, 219.24) three buffers of one branch behind the correlator's
+sum clock gate stand on the same VDD rail within 19 um: a sg13g2_buf_16 (26.3
+uA), a sg13g2_buf_8 (15.7 uA) and a sg13g2_buf_4 (9.0 uA). The stack at x 28.8
+um, the partition's westmost, also feeds the rail's west end, so the cluster
+draws nearly all of its current from the east, 25.0 uA down the stack at x
+62.4 um and 28.0 uA along the rail from the next one. In release 1.0 the same
+span held flip-flops and small gates, and the segment carried 16.5 uA (25.3%).
+With the three buffers' power set to zero in the check's solve, the segment
+carries 18.0 uA and the partition's worst item is a VSS rail at 53.3%. No
+spare cell stands on that span, and the SRAM's clock advance acts only after
+the tree is built. The check passes, and the layout is kept. Note that the
+partition's flow has neither of the top's bounds on its tree (buffers of at
+most eight times drive, and tree buffers kept off each other's rails), so a
+new placement of the partition must be judged again.
+
 The static drop at the workload, from the same runs:
 
 =====================  ==========  ==================  ==================
