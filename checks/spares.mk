@@ -9,7 +9,8 @@ spares_path_inputs = ics_path --def $(PATH_DIR)/final.def --gds $(PATH_DIR)/fina
 spares_top_inputs = ics_top --def $(CHECK_TOP_DIR)/final.def --gds $(CHECK_TOP_DIR)/final.gds \
 	$(call spares_lefs,$(top_lefs))
 
-.PHONY: check-spares-path check-spares-top check-spares-selftest check-spares-cases check-spares-generated
+.PHONY: check-spares-path check-spares-top check-spares-selftest check-spares-cases check-spares-generated \
+	check-spares-eco check-spares-eco-selftest
 
 # Hold each routed level to its spare groups and, at the top, its revision cells
 check-spares-path:
@@ -47,3 +48,22 @@ check-spares-generated:
 	$(SPARES_CHECK) ics_top --def $(SPARES_DIR)/generated/ics_top.def --gds $(SPARES_DIR)/generated/ics_top.gds \
 		$(call spares_lefs,$(top_lefs)) --selftest $(SPARES_DIR)/generated/selftest/ics_top || status=1; \
 	exit $$status
+
+# ECO form: the ECO top of TOP_CONFIG against the release 2.0 top it starts from, with the ECO's gate list
+spares_gates_ics_top_out_range = eco/out_range/gates.txt
+SPARES_ECO_START = $(TOP_DIR)/final.def
+SPARES_ECO_GATES = $(spares_gates_$(TOP_CONFIG))
+SPARES_ECO_REPORT = $(SPARES_DIR)/ics_top$(CHECK_SUFFIX).eco
+spares_eco_inputs = $(spares_top_inputs) --eco-start $(SPARES_ECO_START) --gates $(SPARES_ECO_GATES) \
+	--groups $(TOP_DIR)/spares.txt
+spares_need_eco = $(if $(SPARES_ECO_GATES),,$(error $@ needs the TOP_CONFIG of an ECO, such as ics_top_out_range))
+
+check-spares-eco:
+	$(spares_need_eco)
+	$(SPARES_CHECK) $(spares_eco_inputs) --report $(SPARES_ECO_REPORT).rpt
+
+# Put to use on a copy of the ECO top a spare of an untouched group that the gate list does not name, and see the
+# check fail
+check-spares-eco-selftest:
+	$(spares_need_eco)
+	$(SPARES_CHECK) $(spares_eco_inputs) --selftest $(SPARES_DIR)/selftest/ics_top$(CHECK_SUFFIX).eco

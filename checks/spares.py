@@ -1032,13 +1032,25 @@ def run_check(args):
                 passed, figure = False, f"cannot be judged, {error}"
             results.append((name, passed, figure))
             details.append((name, report))
+    return conclude(args, args.level, lines, results, [], details, started)
+
+
+def conclude(args, label, lines, results, records, details, started):
+    """Print and write each item's line and the verdict, and return the names of the items that failed."""
     for name, passed, figure in results:
         line = f"{'PASS' if passed else 'FAIL'} {name}: {figure}"
         print(line, flush=True)
         lines.append(line)
-    failed = [name for name, passed, _ in results if not passed]
-    verdict = (f"spares: {args.level} {len(results) - len(failed)} of {len(results)} items pass, "
-               f"{'PASS' if not failed else 'FAIL'} ({time.time() - started:.1f} s)")
+    for name, made, figure in records:
+        line = f"{'RECORD' if made else 'FAIL'} {name}: {figure}"
+        print(line, flush=True)
+        lines.append(line)
+    failed = [name for name, passed, _ in results + records if not passed]
+    judged = [name for name in failed if name in {result[0] for result in results}]
+    verdict = f"spares: {label} {len(results) - len(judged)} of {len(results)} items pass"
+    if len(failed) > len(judged):
+        verdict += f", {len(failed) - len(judged)} records not made"
+    verdict += f", {'PASS' if not failed else 'FAIL'} ({time.time() - started:.1f} s)"
     print(verdict, flush=True)
     lines += ["", verdict]
     for name, report in details:
@@ -1288,6 +1300,547 @@ def selftest(args):
     return 0 if passed else 1
 
 
+# ECO form, against the level that a metal-only ECO starts from
+
+ECO_ITEM_NAMES = ("spare placement", "GDS references", "unused spares", "used spares", "listed cells and nets")
+ECO_RECORD_NAMES = ("complete groups left", "spares left", "farthest cell", "revision bits", "other rewired pins")
+FLOP_KEPT_PINS = ("CLK", "RESET_B", "SCE", "SCD")
+GATE_PIN = re.compile(r"^(\w+)=(\S+)$")
+GROUP_LINE = re.compile(r"^spare_(\d{3})\s+-?[\d.]+\s+-?[\d.]+\s+(\w+)\s+(.*?)\s*(\(\d+( samples)?\))?$")
+
+
+@dataclass
+class Gate:
+    instance: str
+    master: str
+    pins: dict
+    line: int
+
+
+def read_gates(path):
+    """The ECO's gate list, one cell a line as INSTANCE MASTER PIN=NET ..., with NET '-' for a pin left open."""
+    if not os.path.isfile(path):
+        raise FormatError(f"no gate list {path}")
+    gates = {}
+    with open(path) as handle:
+        for line_number, text in enumerate(handle, 1):
+            words = text.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path} line {line_number}"
+            if len(words) < 3 or "=" in words[0] or "=" in words[1]:
+                raise FormatError(f"{where}: cannot parse '{text.strip()}', INSTANCE MASTER PIN=NET expected")
+            gate = Gate(plain(words[0]), words[1], {}, line_number)
+            for pair in words[2:]:
+                match = GATE_PIN.match(pair)
+                if not match:
+                    raise FormatError(f"{where}: cannot parse '{pair}', PIN=NET expected")
+                pin, net = match.groups()
+                if pin in gate.pins:
+                    raise FormatError(f"{where}: pin {pin} of {gate.instance} twice")
+                gate.pins[pin] = None if net == "-" else plain(net)
+            if gate.instance in gates:
+                raise FormatError(f"{where}: {gate.instance} again, first on line {gates[gate.instance].line}")
+            gates[gate.instance] = gate
+    if not gates:
+        raise FormatError(f"{path}: no cell listed")
+    return gates
+
+
+def read_group_list(path):
+    """The flow's list of groups, as the place reason and clock of each group number."""
+    if not os.path.isfile(path):
+        raise FormatError(f"no group list {path}")
+    groups = {}
+    with open(path) as handle:
+        for line_number, text in enumerate(handle, 1):
+            if not text.strip():
+                continue
+            match = GROUP_LINE.match(text.strip())
+            if not match or not match.group(3):
+                raise FormatError(f"{path} line {line_number}: cannot parse '{text.strip()}'")
+            groups[match.group(1)] = (match.group(3), match.group(2))
+    if not groups:
+        raise FormatError(f"{path}: no group")
+    return groups
+
+
+class Wiring:
+    """A level's cells and connections under plain names."""
+
+    def __init__(self, design):
+        self.design = design
+        self.cells = {plain(name): component for name, component in design.components.items()}
+        self.pin_net = {(plain(instance), pin): plain(net) for (instance, pin), net in design.pin_net.items()}
+        self.nets = {}
+        for net, connections in design.nets.items():
+            self.nets[plain(net)] = frozenset((plain(instance), pin) for instance, pin in connections)
+        if len(self.cells) != len(design.components) or len(self.nets) != len(design.nets):
+            raise FormatError(f"{design.path}: two names differ only by escapes")
+
+    def pins(self, name):
+        return self.design.master(self.cells[name]).pins
+
+    def net(self, name, pin):
+        return self.pin_net.get((name, pin))
+
+
+def show(net):
+    return net if net is not None else "no net"
+
+
+class Eco:
+    def __init__(self, start, after, gates):
+        self.start = start
+        self.after = after
+        self.gates = gates
+        self.old = Wiring(start.design)
+        self.new = Wiring(after.design)
+        self.kept = sorted([plain(name) for name in start.spares] + list(start.revisions))
+        self.changes = {}
+        for name in self.kept:
+            if name in self.new.cells:
+                self.changes[name] = self.differences(name)
+        self.used = {name for name in self.kept if self.changes.get(name) or name in gates}
+        self.net_cache = {}
+
+        # A group with a used member no longer counts as complete
+        self.used_groups = {group_of(name) for name in self.used} - {None}
+        for number_ in self.used_groups:
+            if number_ in after.groups:
+                after.groups[number_].complete = False
+
+    def differences(self, name):
+        pins = set(self.old.pins(name)) | set(self.new.pins(name))
+        return [(pin, self.old.net(name, pin), self.new.net(name, pin)) for pin in sorted(pins)
+                if self.old.net(name, pin) != self.new.net(name, pin)]
+
+    def net_changes(self, net):
+        """Connections that a net gained and lost, leaving out the pins of listed cells."""
+        if net not in self.net_cache:
+            before = {c for c in self.old.nets.get(net, ()) if c[0] not in self.gates}
+            after = {c for c in self.new.nets.get(net, ()) if c[0] not in self.gates}
+            self.net_cache[net] = (sorted(after - before), sorted(before - after))
+        return self.net_cache[net]
+
+    def judge_listed(self, gate, problem):
+        """A listed cell as the list says, and its other pins on their nets at the start."""
+        name = gate.instance
+        before, after = self.old.cells.get(name), self.new.cells.get(name)
+        if after is None:
+            problem(f"{name} is not in the ECO DEF")
+            return
+        if before is None:
+            problem(f"{name} is not in the start DEF, a metal-only ECO adds no cell")
+        elif before.master != after.master:
+            problem(f"{name} is {after.master}, at the start {before.master}")
+        if gate.master != after.master:
+            problem(f"{name} is {after.master}, the gate list says {gate.master}")
+        pins = self.new.pins(name)
+        for pin, net in gate.pins.items():
+            actual = self.new.net(name, pin)
+            if pin not in pins:
+                problem(f"{name} has no pin {pin} (gate list line {gate.line})")
+            elif net is None and actual is not None and self.new.nets[actual] != {(name, pin)}:
+                problem(f"{name} {pin} on {actual}, the gate list leaves it open")
+            elif net is not None and actual != net:
+                problem(f"{name} {pin} on {show(actual)}, the gate list says {net}")
+        if before is None:
+            return
+        for pin in sorted(pins):
+            if pin in gate.pins:
+                continue
+            was, now = self.old.net(name, pin), self.new.net(name, pin)
+            if was != now:
+                problem(f"{name} {pin} on {show(now)}, at the start {show(was)}, and the gate list names no {pin}")
+
+
+def group_of(name):
+    match = SPARE_NAME.match(name)
+    return match.group(1) if match else None
+
+
+def item_eco_placement(eco, report):
+    problems = []
+    for name in eco.kept:
+        before, after = eco.old.cells[name], eco.new.cells.get(name)
+        if after is None:
+            problems.append(f"{name} is not in the ECO DEF")
+        elif after.master != before.master:
+            problems.append(f"{name} is {after.master}, at the start {before.master}")
+        elif (after.x, after.y, after.orient) != (before.x, before.y, before.orient):
+            problems.append(f"{name} at ({after.x} {after.y}) {after.orient}, at the start "
+                            f"({before.x} {before.y}) {before.orient}")
+    kept = set(eco.kept)
+    changed = len(problems)
+    added = sorted(name for name in [plain(n) for n in eco.after.spares] + list(eco.after.revisions)
+                   if name not in kept)
+    problems += [f"{name} is not in the start DEF" for name in added]
+    report += [f"  {text}" for text in problems]
+    figure = (f"{len(eco.kept) - changed} of {len(eco.kept)} spare and revision cells keep master, place and "
+              f"orientation; {len(added)} added")
+    if problems:
+        figure += f" ({problems[0]})"
+    return bool(eco.kept) and not problems, figure
+
+
+def item_eco_gds(eco, report, stream):
+    if stream is None:
+        raise Unjudged("no GDS read")
+    design = eco.start.design
+    wanted = [eco.old.cells[name] for name in eco.kept]
+    masters = sorted({c.master for c in wanted} | {GROUP[r][0] for r in GROUP} | set(FLOP_MASTERS)
+                     | set(REVISION_MASTERS.values()))
+
+    # Every spare and revision tie at its start place
+    remaining = {name: Counter(stream.references.get(name, Counter())) for name in masters}
+    missing = []
+    for component in wanted:
+        key = stream.place(design, component)
+        if remaining[component.master][key] > 0:
+            remaining[component.master][key] -= 1
+        else:
+            missing.append(plain(component.name))
+    report += [f"  {name} has no reference at its start place" for name in missing]
+
+    # Counts of those masters, ECO DEF against GDS
+    uneven = []
+    report.append("master               DEF    GDS")
+    for name in masters:
+        in_def = sum(1 for c in eco.after.design.components.values() if c.master == name)
+        in_gds = sum(stream.references.get(name, Counter()).values())
+        report.append(f"{name:<18} {in_def:>6} {in_gds:>6}")
+        if in_def != in_gds:
+            uneven.append(f"{name} {in_def} in DEF, {in_gds} in GDS")
+    figure = (f"{len(wanted) - len(missing)} of {len(wanted)} spare and revision cells found at their start place "
+              f"in the GDS cell {eco.after.design.name}")
+    if missing:
+        figure += f", first missing {missing[0]}"
+    figure += f"; {len(masters) - len(uneven)} of {len(masters)} masters counted alike"
+    if uneven:
+        figure += f" ({'; '.join(uneven[:3])})"
+    return bool(wanted) and not missing and not uneven, figure
+
+
+def item_unused(eco, report):
+    problems = []
+    judged = 0
+    nets = {}
+    for name in eco.kept:
+        if name in eco.gates or name not in eco.new.cells:
+            continue
+        judged += 1
+        for pin, was, now in eco.changes[name]:
+            problems.append(f"{name} {pin} on {show(now)}, at the start {show(was)}")
+        for pin in sorted(eco.old.pins(name)):
+            net = eco.old.net(name, pin)
+            if net is not None and net == eco.new.net(name, pin):
+                nets.setdefault(net, f"{name} {pin}")
+
+    # Nets of unused spares, which only listed cells may join or leave
+    for net, holder in sorted(nets.items()):
+        gained, lost = eco.net_changes(net)
+        if gained or lost:
+            joined = ", ".join(f"{i} {p}" for i, p in gained[:3]) or "nothing"
+            left = ", ".join(f"{i} {p}" for i, p in lost[:3]) or "nothing"
+            problems.append(f"net {net} of {holder} gained {joined} and lost {left}, none of them listed")
+    report.append(f"{judged} unlisted spare and revision cells, {len(nets)} of their nets compared")
+    report += [f"  {text}" for text in problems]
+    figure = f"{judged} unlisted spare and revision cells on their start nets, {len(problems)} problems"
+    if problems:
+        figure += f" ({problems[0]})"
+    return judged > 0 and not problems, figure
+
+
+def item_used(eco, report):
+    problems = []
+    listed = [name for name in eco.kept if name in eco.gates]
+    for name in eco.kept:
+        if name not in eco.gates and eco.changes.get(name):
+            pin, was, now = eco.changes[name][0]
+            problems.append(f"{name} is used ({pin} on {show(now)}, at the start {show(was)}) and not in the "
+                            f"gate list")
+    for name in listed:
+        eco.judge_listed(eco.gates[name], problems.append)
+        if not name.endswith("_flop") or name not in eco.new.cells:
+            continue
+
+        # A used flop keeps its clock, reset and place in the chain
+        for pin in FLOP_KEPT_PINS:
+            was, now = eco.old.net(name, pin), eco.new.net(name, pin)
+            if was != now:
+                problems.append(f"{name} {pin} on {show(now)}, at the start {show(was)}; a used flop keeps it")
+        was, now = eco.old.net(name, "Q"), eco.new.net(name, "Q")
+        for connection in sorted(eco.old.nets.get(was, ())):
+            if connection[0] == name or connection[0] in eco.gates:
+                continue
+            if connection not in eco.new.nets.get(now, ()):
+                problems.append(f"{name} Q no longer drives {connection[0]} {connection[1]}")
+    report.append(f"{len(eco.used)} spare and revision cells used, {len(listed)} of them listed")
+    for name in sorted(eco.used):
+        changes = ", ".join(f"{pin} {show(was)} -> {show(now)}" for pin, was, now in eco.changes.get(name, []))
+        report.append(f"  {name}: {changes or 'no pin changed'}")
+    if problems:
+        report.append("problems")
+        report += [f"  {text}" for text in problems]
+    figure = f"{len(eco.used)} spare and revision cells used, {len(listed)} listed, {len(problems)} problems"
+    if problems:
+        figure += f" ({problems[0]})"
+    return not problems, figure
+
+
+def item_listed(eco, report):
+    problems = []
+    kept = set(eco.kept)
+    others = [gate for name, gate in sorted(eco.gates.items()) if name not in kept]
+    for gate in others:
+        eco.judge_listed(gate, problems.append)
+
+    # Every net that the list names holds, apart from listed cells, what it held at the start
+    nets = sorted({net for gate in eco.gates.values() for net in gate.pins.values() if net is not None})
+    for net in nets:
+        gained, lost = eco.net_changes(net)
+        if gained or lost:
+            joined = ", ".join(f"{i} {p}" for i, p in gained[:3]) or "nothing"
+            left = ", ".join(f"{i} {p}" for i, p in lost[:3]) or "nothing"
+            problems.append(f"net {net} gained {joined} and lost {left}, none of them listed")
+    new_nets = [net for net in nets if net not in eco.old.nets]
+    report.append(f"{len(others)} listed cells besides spares, {len(nets)} listed nets, {len(new_nets)} of them new")
+    report += [f"  {text}" for text in problems]
+    figure = (f"{len(others)} other listed cells, {len(nets)} listed nets ({len(new_nets)} new), "
+              f"{len(problems)} problems")
+    if problems:
+        figure += f" ({problems[0]})"
+    return not problems, figure
+
+
+# ECO records
+
+def record_groups(eco, report, group_list):
+    used = eco.used_groups
+    groups = eco.after.groups
+    left = {number_ for number_, group in groups.items() if group.complete}
+
+    # By the flow's place reason and by clock
+    def domain(number_):
+        if group_list and number_ in group_list:
+            return group_list[number_][1]
+        flop = groups[number_].members.get("flop")
+        return eco.after.design.trace(flop.name, "CLK", through_gates=True).port if flop else None
+    if group_list:
+        unknown = sorted(set(groups) - set(group_list))
+        if unknown:
+            raise FormatError(f"group {unknown[0]} is not in the group list")
+    regions = Counter(group_list[n][0] if group_list else "all" for n in groups)
+    regions_left = Counter(group_list[n][0] if group_list else "all" for n in left)
+    domains = Counter(str(domain(n)) for n in groups)
+    domains_left = Counter(str(domain(n)) for n in left)
+    report.append("region                 left  groups")
+    for region in sorted(regions):
+        report.append(f"{region:<22} {regions_left[region]:>4}  {regions[region]:>6}")
+    for name in sorted(domains):
+        report.append(f"{'clock ' + name:<22} {domains_left[name]:>4}  {domains[name]:>6}")
+    report.append(f"used groups: {', '.join(sorted(used)) or 'none'}")
+    figure = f"{len(left)} of {len(groups)} complete groups left in {eco.after.level}"
+    figure += " (" + ", ".join(f"{r} {regions_left[r]} of {regions[r]}" for r in sorted(regions)) + "; "
+    figure += ", ".join(f"{d} {domains_left[d]} of {domains[d]}" for d in sorted(domains)) + ")"
+    figure += f"; used groups {', '.join(sorted(used)) or 'none'}"
+    return figure
+
+
+def record_spares(eco, report):
+    total, left = Counter(), Counter()
+    for name in eco.kept:
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        kind = re.sub(r"_\d$", "", match.group(2))
+        total[kind] += 1
+        if name not in eco.used:
+            left[kind] += 1
+    report.append("type     left  start")
+    for kind in sorted(total):
+        report.append(f"{kind:<8} {left[kind]:>4}  {total[kind]:>5}")
+    return (f"{sum(left.values())} of {sum(total.values())} spare cells unused ("
+            + ", ".join(f"{kind} {left[kind]} of {total[kind]}" for kind in sorted(total)) + ")")
+
+
+def record_distance(eco, report):
+    return item_distance(eco.after, report)[1]
+
+
+def record_revisions(eco, report):
+    def value(wiring):
+        bits = []
+        for bit in range(REVISION_COUNT):
+            loaded = []
+            for side, pin in (("hi", "L_HI"), ("lo", "L_LO")):
+                name = f"revision_{bit}.u_tie_{side}"
+                net = wiring.net(name, pin) if name in wiring.cells else None
+                if net is not None and len(wiring.nets[net]) > 1:
+                    loaded.append(side)
+            bits.append("1" if loaded == ["hi"] else "0" if loaded == ["lo"] else "?")
+        return "".join(reversed(bits))
+    before, after = value(eco.old), value(eco.new)
+    report.append(f"METAL bits 7 to 0 from the loaded tie: {before} at the start, {after} after")
+    return f"METAL bits 7 to 0 {before} at the start, {after} after (? where neither or both ties are loaded)"
+
+
+def record_others(eco, report):
+    kept = set(eco.kept)
+    moved = []
+    for name, component in eco.old.cells.items():
+        if name in kept or name in eco.gates or name not in eco.new.cells:
+            continue
+        for pin in eco.old.design.master(component).pins:
+            was, now = eco.old.net(name, pin), eco.new.net(name, pin)
+            if was != now:
+                moved.append(f"{name} {pin} {show(was)} -> {show(now)}")
+    gone = sorted(set(eco.old.cells) - set(eco.new.cells))
+    report += [f"  {text}" for text in moved[:50]]
+    report += [f"  {name} is not in the ECO DEF" for name in gone[:50]]
+    figure = f"{len(moved)} pins of unlisted cells on other nets, {len(gone)} cells gone"
+    if moved:
+        figure += f" (first {moved[0]})"
+    return figure
+
+
+def read_eco_inputs(args):
+    start = argparse.Namespace(**vars(args))
+    start.def_file = args.eco_start
+    return read_inputs(start), read_inputs(args)
+
+
+def run_eco(args):
+    """Judge the ECO form's items, make its records, and return the names of those that failed."""
+    started = time.time()
+    lines = [f"Spare cell check of {args.level}, ECO form", f"start DEF {args.eco_start}", f"ECO DEF {args.def_file}",
+             f"GDS {args.gds}", f"gate list {args.gates}", f"group list {args.groups or 'none'}",
+             f"LEF {' '.join([args.tech_lef] + args.lef)}", ""]
+    details = []
+    try:
+        start, after = read_eco_inputs(args)
+    except (OSError, FormatError, Unjudged) as error:
+        results = [(name, False, f"cannot be judged, {error}") for name in ECO_ITEM_NAMES]
+        records = [(name, False, f"cannot be recorded, {error}") for name in ECO_RECORD_NAMES]
+        return conclude(args, f"{args.level} ECO form", lines, results, records, details, started)
+    gates, gate_error = {}, None
+    try:
+        gates = read_gates(args.gates)
+        print(f"spares: {args.gates} read, {len(gates)} cells listed", flush=True)
+    except (OSError, FormatError) as error:
+        gate_error = str(error)
+    group_list, group_error = None, None
+    if args.groups:
+        try:
+            group_list = read_group_list(args.groups)
+        except (OSError, FormatError) as error:
+            group_error = str(error)
+    stream, stream_error = None, None
+    try:
+        stream = read_stream(args, after.design)
+    except (OSError, FormatError, ImportError) as error:
+        stream_error = str(error)
+    try:
+        eco = Eco(start, after, gates)
+    except FormatError as error:
+        results = [(name, False, f"cannot be judged, {error}") for name in ECO_ITEM_NAMES]
+        records = [(name, False, f"cannot be recorded, {error}") for name in ECO_RECORD_NAMES]
+        return conclude(args, f"{args.level} ECO form", lines, results, records, details, started)
+
+    # Judged items
+    items = [(ECO_ITEM_NAMES[0], item_eco_placement, None),
+             (ECO_ITEM_NAMES[1], lambda e, r: item_eco_gds(e, r, stream), stream_error),
+             (ECO_ITEM_NAMES[2], item_unused, gate_error),
+             (ECO_ITEM_NAMES[3], item_used, gate_error),
+             (ECO_ITEM_NAMES[4], item_listed, gate_error)]
+    results = []
+    for name, item, error in items:
+        report = []
+        try:
+            if error:
+                raise Unjudged(error)
+            passed, figure = item(eco, report)
+        except (Unjudged, FormatError) as failure:
+            passed, figure = False, f"cannot be judged, {failure}"
+        results.append((name, passed, figure))
+        details.append((name, report))
+
+    # Records, made only on a gate list that was read
+    makers = [(ECO_RECORD_NAMES[0], lambda e, r: record_groups(e, r, group_list), group_error),
+              (ECO_RECORD_NAMES[1], record_spares, None),
+              (ECO_RECORD_NAMES[2], record_distance, None),
+              (ECO_RECORD_NAMES[3], record_revisions, None),
+              (ECO_RECORD_NAMES[4], record_others, None)]
+    records = []
+    for name, maker, error in makers:
+        report = []
+        try:
+            if gate_error or error:
+                raise Unjudged(gate_error or error)
+            records.append((name, True, maker(eco, report)))
+        except (Unjudged, FormatError) as failure:
+            records.append((name, False, f"cannot be recorded, {failure}"))
+        details.append((f"{name} (recorded)", report))
+    return conclude(args, f"{args.level} ECO form", lines, results, records, details, started)
+
+
+# ECO self-test on a copy with one unlisted spare put to use
+
+def eco_selftest(args):
+    folder = args.selftest
+    os.makedirs(folder, exist_ok=True)
+    original = os.path.join(folder, "original.def")
+    damaged_def = os.path.join(folder, "unlisted_spare.def")
+    shutil.copyfile(args.def_file, original)
+    print(f"selftest: {args.def_file} copied to {original}", flush=True)
+    used_item = ECO_ITEM_NAMES[3]
+
+    # Check the copy as it is
+    copy = argparse.Namespace(**vars(args))
+    copy.def_file = original
+    copy.report = os.path.join(folder, "original.rpt")
+    print("selftest: checking the original", flush=True)
+    failed = run_eco(copy)
+    results = [(f"original {used_item}", used_item not in failed, "fails" if used_item in failed else "passes")]
+
+    # Put a spare gate of an untouched group to use without listing it
+    chosen = None
+    try:
+        start, after = read_eco_inputs(copy)
+        gates = read_gates(args.gates)
+        eco = Eco(start, after, gates)
+        untouched = sorted(number_ for number_, group in after.groups.items() if group.complete
+                           and not any(plain(c.name) in eco.used for c in group.members.values()))
+        if untouched:
+            chosen = after.groups[untouched[0]]
+        else:
+            results.append(("unlisted spare", False, "no untouched complete group"))
+    except (OSError, FormatError, Unjudged) as error:
+        results.append(("unlisted spare", False, f"cannot read the copy, {error}"))
+    if chosen:
+        gate = chosen.members["nand2_0"].name
+        source = after.design.pin_net.get((chosen.members["flop"].name, "Q"))
+        text = DefText(original)
+        text.connect(gate, "A", source)
+        text.connect(gate, "Y", f"{gate}_selftest")
+        text.write(damaged_def)
+        print(f"selftest: {gate} A moved to {plain(source)} and Y to a new net, with no line in the gate list",
+              flush=True)
+        damaged = argparse.Namespace(**vars(copy))
+        damaged.def_file = damaged_def
+        damaged.report = os.path.join(folder, "unlisted_spare.rpt")
+        failed = run_eco(damaged)
+        results.append((f"unlisted spare {used_item}", used_item in failed,
+                        "fails" if used_item in failed else "passes"))
+
+    for name, passed, figure in results:
+        print(f"selftest {'PASS' if passed else 'FAIL'} {name}: {figure}", flush=True)
+    passed = bool(results) and all(result[1] for result in results)
+    print(f"selftest: {'PASS' if passed else 'FAIL'}", flush=True)
+    return 0 if passed else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare groups and revision cells of a routed level.")
     parser.add_argument("level", choices=("ics_path", "ics_top"))
@@ -1296,8 +1849,18 @@ def main():
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
     parser.add_argument("--lef", action="append", default=[], required=True, help="cell and macro LEF, once a file")
     parser.add_argument("--report", help="report file")
-    parser.add_argument("--selftest", metavar="FOLDER", help="check a copy with one group removed, in FOLDER")
+    parser.add_argument("--selftest", metavar="FOLDER",
+                        help="check a copy with one group removed (with --eco-start, one unlisted spare used), in FOLDER")
+    parser.add_argument("--eco-start", metavar="DEF", help="the start level's final DEF, for the ECO form")
+    parser.add_argument("--gates", help="the ECO's gate list, for the ECO form")
+    parser.add_argument("--groups", help="the flow's group list of the start level, for the ECO form's records")
     args = parser.parse_args()
+    if bool(args.eco_start) != bool(args.gates):
+        parser.error("the ECO form needs both --eco-start and --gates")
+    if args.eco_start:
+        return eco_selftest(args) if args.selftest else 1 if run_eco(args) else 0
+    if args.groups:
+        parser.error("--groups belongs to the ECO form")
     if args.selftest:
         return selftest(args)
     return 1 if run_check(args) else 0
