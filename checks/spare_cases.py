@@ -210,6 +210,85 @@ def add(args):
     return 0
 
 
+# Synthetic ECO, a range test of two registers into a group's flop, with METAL bit 0 moved to its tie-high
+
+def registers_near(design, centre, count):
+    flops = []
+    for component in design.components.values():
+        if component.name.startswith("spare_") or not design.master(component).is_flop():
+            continue
+        if design.pin_net.get((component.name, "Q")) is None:
+            continue
+        x, y = design.centre(component)
+        flops.append((math.hypot(x - centre[0], y - centre[1]), component.name))
+    if len(flops) < count:
+        raise SystemExit(f"eco: {len(flops)} registers, {count} wanted")
+    return [design.components[name] for _, name in sorted(flops)[:count]]
+
+
+def synthetic_eco(level, def_file, out_def, out_gates, group=None):
+    """Rewire a copy of a level's DEF as a small metal-only ECO would, and write its gate list."""
+    design = level.design
+    complete = sorted(number_ for number_, found in level.groups.items() if found.complete)
+    if len(complete) < 3:
+        raise SystemExit(f"eco: {len(complete)} complete groups, three wanted")
+    number_ = group or complete[0]
+    if number_ not in complete:
+        raise SystemExit(f"eco: no complete group {number_}")
+    members = level.groups[number_].members
+    first, second, target, fourth = registers_near(design, level.groups[number_].centre, 4)
+    inverter, mux, flop = (members[role].name for role in ("inv_0", "mux2", "flop"))
+    bit, sign = design.pin_net[(first.name, "Q")], design.pin_net[(second.name, "Q")]
+    inverted, selected = f"eco_{number_}_inverted", f"eco_{number_}_selected"
+    scan = design.pin_net[(flop, "Q")]
+    rewired = [(inverter, "A", bit), (inverter, "Y", inverted), (mux, "S", sign), (mux, "A0", bit),
+               (mux, "A1", inverted), (mux, "X", selected), (flop, "D", selected), (target.name, "D", scan)]
+    text = spares.DefText(def_file)
+
+    # METAL bit 0: its loads from the tie-low to the tie-high, and the tie-low's net removed
+    low = level.revisions.get("revision_0.u_tie_lo")
+    high = level.revisions.get("revision_0.u_tie_hi")
+    low_net = design.pin_net.get((low.name, "L_LO")) if low else None
+    consumers = [c for c in design.nets.get(low_net, []) if c != (low.name, "L_LO")] if low_net else []
+    high_net = None
+    if consumers and high:
+        high_net = design.pin_net.get((high.name, "L_HI"))
+        if high_net is None:
+            high_net = "eco_metal_0"
+            rewired.append((high.name, "L_HI", high_net))
+        rewired += [(instance, pin, high_net) for instance, pin in consumers]
+    for instance, pin, net in rewired:
+        text.connect(instance, pin, net)
+    if consumers and high:
+        text.remove_net(low_net)
+        rewired.append((low.name, "L_LO", None))
+    text.write(out_def)
+
+    # One line a cell, in the order of the rewiring
+    cells = {}
+    for instance, pin, net in rewired:
+        cells.setdefault(instance, []).append(f"{pin}={spares.plain(net) if net else '-'}")
+    lines = [f"# Synthetic ECO on group {number_} of {design.name}"]
+    lines += [f"{spares.plain(instance)} {design.components[instance].master} {' '.join(pins)}"
+              for instance, pins in cells.items()]
+    with open(out_gates, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"eco: group {number_}, {len(cells)} cells and {len(rewired)} pins rewired, {out_def} and {out_gates} "
+          f"written", flush=True)
+    others = [n for n in complete if n != number_]
+    return {"group": number_, "inverter": inverter, "mux": mux, "flop": flop, "target": target.name,
+            "other": design.pin_net[(fourth.name, "Q")], "selected": selected, "spare": others[0],
+            "neighbour": others[1], "low": low.name if low else None, "metal": high_net}
+
+
+def eco(args):
+    level = read_level(args.def_file, args.tech_lef, args.lef, args.level)
+    os.makedirs(os.path.dirname(os.path.abspath(args.out_def)), exist_ok=True)
+    os.makedirs(os.path.dirname(os.path.abspath(args.out_gates)), exist_ok=True)
+    synthetic_eco(level, args.def_file, args.out_def, args.out_gates, args.group)
+    return 0
+
+
 # Small top written from scratch
 
 DIE_UM = (600.0, 400.0)
@@ -482,6 +561,178 @@ CASES = [
 ]
 
 
+# ECO cases: each damages a copy of a synthetic ECO on the generated top, in its DEF, GDS or gate list
+
+def tie_net(design, name, pin):
+    return design.pin_net[(name, pin)]
+
+
+def eco_pin_moved(text, gates, design, names):
+    text.connect(names["mux"], "A0", names["other"])
+
+
+def eco_left_out(text, gates, design, names):
+    gates[:] = [line for line in gates if not line.startswith(names["mux"] + " ")]
+
+
+def eco_unlisted(text, gates, design, names):
+    gate = f"spare_{names['spare']}_nand2_0"
+    text.connect(gate, "A", names["other"])
+    text.connect(gate, "Y", f"{gate}_unlisted")
+
+
+def eco_moved(text, gates, design, names):
+    text.move_component(f"spare_{names['spare']}_oai21", 480, 0)
+
+
+def eco_moved_gds(layout, top, design, names):
+    find_reference(layout, top, design, f"spare_{names['spare']}_oai21").transform(db.Trans(480, 0))
+
+
+def eco_stranger(text, gates, design, names):
+    text.connect("logic_2_0", "A", tie_net(design, f"spare_{names['spare']}_inv_0", "A"))
+
+
+def eco_other_tie(text, gates, design, names):
+    text.connect(f"spare_{names['spare']}_inv_0", "A", tie_net(design, f"spare_{names['neighbour']}_inv_0", "A"))
+
+
+def eco_flop_clock(text, gates, design, names):
+    text.connect(names["flop"], "CLK", "gated_clk")
+    gates[:] = [line + " CLK=gated_clk" if line.startswith(names["flop"] + " ") else line for line in gates]
+
+
+def eco_flop_chain(text, gates, design, names):
+    text.connect(names["flop"], "Q", f"{names['flop']}_flag")
+    gates[:] = [line + f" Q={names['flop']}_flag" if line.startswith(names["flop"] + " ") else line for line in gates]
+
+
+def eco_register(text, gates, design, names):
+    text.connect(names["target"], "D", names["other"])
+
+
+def eco_listed_net(text, gates, design, names):
+    text.connect("logic_2_1", "A", names["selected"])
+
+
+def eco_open_pin(text, gates, design, names):
+    text.connect(names["low"], "L_LO", names["metal"])
+
+
+def eco_unparsed(text, gates, design, names):
+    gates.append(f"spare_{names['spare']}_nand2_1 sg13g2_nand2_1 A")
+
+
+PLACEMENT, REFERENCES, UNUSED, USED, LISTED = spares.ECO_ITEM_NAMES
+GATE_READERS = {UNUSED, USED, LISTED} | set(spares.ECO_RECORD_NAMES)
+ECO_CASES = [
+    ("as generated", None, None, set()),
+    ("listed pin on another net", eco_pin_moved, None, {USED}),
+    ("used multiplexer left out of the gate list", eco_left_out, None, {UNUSED, USED, LISTED}),
+    ("unlisted spare put to use", eco_unlisted, None, {UNUSED, USED}),
+    ("spare moved one site", eco_moved, eco_moved_gds, {PLACEMENT, REFERENCES}),
+    ("spare reference moved in the GDS only", None, eco_moved_gds, {REFERENCES}),
+    ("unused spare's tie also drives a logic cell", eco_stranger, None, {UNUSED}),
+    ("unused spare on another group's tie", eco_other_tie, None, {UNUSED, USED}),
+    ("used flop's clock moved, as listed", eco_flop_clock, None, {USED}),
+    ("used flop's Q taken off its chain, as listed", eco_flop_chain, None, {USED}),
+    ("listed register's D on another net", eco_register, None, {LISTED}),
+    ("listed net with an unlisted load", eco_listed_net, None, {LISTED}),
+    ("pin listed open on a driven net", eco_open_pin, None, {USED}),
+    ("gate list with an unparsed line", eco_unparsed, None, GATE_READERS),
+]
+
+
+def eco_start(good_def, work):
+    """The generated top with a load on each revision tie-low, as the VERSION register gives them."""
+    text = spares.DefText(good_def)
+    for bit in range(spares.REVISION_COUNT):
+        text.connect(f"revision_{bit}\\.u_tie_lo", "L_LO", f"metal_{bit}_low")
+        text.connect(f"logic_1_{bit}", "A", f"metal_{bit}_low")
+    path = os.path.join(work, "eco_start.def")
+    text.write(path)
+    return path
+
+
+def write_group_list(level, path, damaged=False):
+    lines = []
+    for number_, group in sorted(level.groups.items()):
+        flop = group.members["flop"].name
+        domain = level.design.trace(flop, "CLK", through_gates=True).port
+        lines.append(f"spare_{number_} {group.centre[0]:.1f} {group.centre[1]:.1f} {domain} grid")
+    if damaged:
+        lines[1] = lines[1].replace(" grid", "")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def check_eco(start_def, eco_def, gds, gates, groups, tech_lef, lefs, report):
+    args = argparse.Namespace(level="ics_top", def_file=eco_def, gds=gds, tech_lef=tech_lef, lef=lefs, report=report,
+                              selftest=None, eco_start=start_def, gates=gates, groups=groups)
+    return set(spares.run_eco(args))
+
+
+def eco_cases(results, work, good_def, good_gds, tech_lef, lefs):
+    folder = os.path.join(work, "eco")
+    os.makedirs(folder)
+    start_def = eco_start(good_def, folder)
+    start = read_level(start_def, tech_lef, lefs, "ics_top")
+    design = start.design
+    groups = os.path.join(folder, "groups.txt")
+    write_group_list(start, groups)
+    eco_def, gates_path = os.path.join(folder, "eco.def"), os.path.join(folder, "gates.txt")
+    names = synthetic_eco(start, start_def, eco_def, gates_path)
+    with open(gates_path) as handle:
+        gate_lines = handle.read().splitlines()
+
+    for index, (name, def_edit, gds_edit, expected) in enumerate(ECO_CASES):
+        case_def, case_gds, case_gates = eco_def, good_gds, gates_path
+        lines = list(gate_lines)
+        if def_edit:
+            text = spares.DefText(eco_def)
+            def_edit(text, lines, design, names)
+            case_def = os.path.join(folder, f"case_{index}.def")
+            text.write(case_def)
+        if lines != gate_lines:
+            case_gates = os.path.join(folder, f"case_{index}.gates.txt")
+            with open(case_gates, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        if gds_edit:
+            case_layout = db.Layout()
+            case_layout.read(good_gds)
+            gds_edit(case_layout, case_layout.cell("ics_top"), design, names)
+            case_gds = os.path.join(folder, f"case_{index}.gds")
+            case_layout.write(case_gds)
+        failed = check_eco(start_def, case_def, case_gds, case_gates, groups, tech_lef, lefs,
+                           os.path.join(folder, f"case_{index}.rpt"))
+        judge(results, f"ECO {name}", failed, expected)
+
+    # Inputs that cannot be read
+    missing = os.path.join(folder, "missing.txt")
+    judge(results, "ECO without a gate list", check_eco(start_def, eco_def, good_gds, missing, groups, tech_lef, lefs,
+                                                        None), GATE_READERS)
+    bad_groups = os.path.join(folder, "groups_damaged.txt")
+    write_group_list(start, bad_groups, damaged=True)
+    judge(results, "ECO with a group list line unparsed",
+          check_eco(start_def, eco_def, good_gds, gates_path, bad_groups, tech_lef, lefs, None),
+          {spares.ECO_RECORD_NAMES[0]})
+    with open(eco_def) as handle:
+        text = handle.read()
+    cut_def = os.path.join(folder, "cut.def")
+    with open(cut_def, "w") as handle:
+        handle.write(text[:len(text) // 2])
+    judge(results, "ECO DEF cut short", check_eco(start_def, cut_def, good_gds, gates_path, groups, tech_lef, lefs,
+                                                  None), set(spares.ECO_ITEM_NAMES) | set(spares.ECO_RECORD_NAMES))
+
+    # The ECO self-test on the synthetic ECO
+    selftest = argparse.Namespace(level="ics_top", def_file=eco_def, gds=good_gds, tech_lef=tech_lef, lef=lefs,
+                                  report=None, selftest=os.path.join(folder, "selftest"), eco_start=start_def,
+                                  gates=gates_path, groups=groups)
+    passed = spares.eco_selftest(selftest) == 0
+    results.append(passed)
+    print(f"case {'PASS' if passed else 'FAIL'} ECO self-test on the synthetic ECO", flush=True)
+
+
 def check(def_path, gds_path, tech_lef, lefs, report):
     args = argparse.Namespace(level="ics_top", def_file=def_path, gds=gds_path, tech_lef=tech_lef, lef=lefs,
                               report=report, selftest=None)
@@ -557,6 +808,9 @@ def cases(args):
     results.append(passed)
     print(f"case {'PASS' if passed else 'FAIL'} self-test on the generated top", flush=True)
 
+    # The ECO form on a synthetic ECO of the generated top
+    eco_cases(results, work, good_def, good_gds, args.tech_lef, lefs)
+
     print(f"cases: {time.time() - started:.1f} s", flush=True)
     print(f"{results.count(True)} passed, {results.count(False)} failed", flush=True)
     return 0 if all(results) else 1
@@ -576,12 +830,20 @@ def main():
     adding.add_argument("--pitch", type=float, default=GRID_PITCH_UM, help="grid pitch in um")
     adding.add_argument("--reach", type=float, default=REACH_UM, help="farthest cell from a group in um")
     adding.add_argument("--revision", action="store_true", help="add the eight revision cells too")
+    rewiring = commands.add_parser("eco", help="write a synthetic ECO of a level's DEF, with its gate list")
+    rewiring.add_argument("level", choices=("ics_path", "ics_top"))
+    rewiring.add_argument("--def", dest="def_file", required=True)
+    rewiring.add_argument("--tech-lef", required=True)
+    rewiring.add_argument("--lef", action="append", required=True)
+    rewiring.add_argument("--out-def", required=True)
+    rewiring.add_argument("--out-gates", required=True)
+    rewiring.add_argument("--group", help="the group to use, by its three digits; the first complete one if not given")
     running = commands.add_parser("cases", help="run the check's cases on a small generated top")
     running.add_argument("--work", required=True, help="folder for the generated layouts and reports")
     running.add_argument("--tech-lef", required=True)
     running.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
-    return add(args) if args.command == "add" else cases(args)
+    return {"add": add, "eco": eco, "cases": cases}[args.command](args)
 
 
 if __name__ == "__main__":

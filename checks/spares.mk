@@ -10,7 +10,7 @@ spares_top_inputs = ics_top --def $(CHECK_TOP_DIR)/final.def --gds $(CHECK_TOP_D
 	$(call spares_lefs,$(top_lefs))
 
 .PHONY: check-spares-path check-spares-top check-spares-selftest check-spares-cases check-spares-generated \
-	check-spares-eco check-spares-eco-selftest
+	check-spares-eco check-spares-eco-selftest check-spares-eco-synthetic
 
 # Hold each routed level to its spare groups and, at the top, its revision cells
 check-spares-path:
@@ -67,3 +67,19 @@ check-spares-eco:
 check-spares-eco-selftest:
 	$(spares_need_eco)
 	$(SPARES_CHECK) $(spares_eco_inputs) --selftest $(SPARES_DIR)/selftest/ics_top$(CHECK_SUFFIX).eco
+
+# Rewire a copy of the release 2.0 top as a small ECO would, with its gate list, then check it and self-test on it
+SPARES_SYNTHETIC_DIR = $(SPARES_DIR)/synthetic
+SPARES_SYNTHETIC_GROUP ?= 017
+spares_synthetic_inputs = ics_top --def $(SPARES_SYNTHETIC_DIR)/ics_top.def --gds $(TOP_DIR)/final.gds \
+	$(call spares_lefs,$(top_lefs)) --eco-start $(TOP_DIR)/final.def --gates $(SPARES_SYNTHETIC_DIR)/gates.txt \
+	--groups $(TOP_DIR)/spares.txt
+
+check-spares-eco-synthetic:
+	$(SPARES_CASES) eco ics_top --def $(TOP_DIR)/final.def $(call spares_lefs,$(top_lefs)) \
+		--group $(SPARES_SYNTHETIC_GROUP) --out-def $(SPARES_SYNTHETIC_DIR)/ics_top.def \
+		--out-gates $(SPARES_SYNTHETIC_DIR)/gates.txt
+	status=0; \
+	$(SPARES_CHECK) $(spares_synthetic_inputs) --report $(SPARES_SYNTHETIC_DIR)/ics_top.eco.rpt || status=1; \
+	$(SPARES_CHECK) $(spares_synthetic_inputs) --selftest $(SPARES_SYNTHETIC_DIR)/selftest || status=1; \
+	exit $$status
