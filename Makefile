@@ -11,6 +11,7 @@ BUILD ?= build
 RTL_DIR ?= rtl
 PATH_DIR := $(BUILD)/ics_path
 TOP_DIR := $(BUILD)/ics_top
+BASE_LAYERS ?= runs/release-9/base-layers.sha256
 OUT_RANGE_DIR := $(BUILD)/ics_top_out_range
 OUT_RANGE_SRC := $(BUILD)/eco/out_range
 
@@ -118,6 +119,7 @@ include checks/decks.mk
 include checks/reports.mk
 include checks/spares.mk
 include eco/out_range/out_range.mk
+include flow/eco/out_range.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
 equiv-path-place: $(PATH_DIR)/equiv-place/passed
@@ -204,7 +206,6 @@ signoff: final-path final-top
 
 # Prove that the build holds the base layers of release 2.0, as a metal-only ECO must before it starts: the final
 # GDS and DEF of both levels against the checksums of the release record
-BASE_LAYERS ?= runs/release-9/base-layers.sha256
 .PHONY: check-base-layers
 check-base-layers:
 	cd $(BUILD) && sha256sum --strict --check $(abspath $(BASE_LAYERS))

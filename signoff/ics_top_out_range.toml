@@ -90,7 +90,7 @@ sources.VSS = [["TopMetal2", 361.37, 1596.0], ["TopMetal2", 843.19, 1596.0], ["T
 # The ECO starts from the routed release 2.0 top and changes only metal and via layers: every cell, filler and spare
 # keeps its master, place and orientation, and the ports, pins, outline and clock tree stay as they are
 [frozen]
-start = "build/ics_top/final.odb"
+start = "build/ics_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only release on the base layers of release 2.0, built from its spare and revision cells"
 

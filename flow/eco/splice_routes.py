@@ -100,7 +100,8 @@ def main():
                 raise SpliceError(f"net {name} is missing from {args.base if name not in base_nets else args.routed}")
             if connections(base_nets[name]) != connections(routed_nets[name], diodes):
                 raise SpliceError(f"net {name} has other pins in {args.routed}")
-            if "+ ROUTED" not in routed_nets[name]:
+            # A net left with one pin, such as a tie that the change no longer reads, needs no wiring
+            if "+ ROUTED" not in routed_nets[name] and len(connections(routed_nets[name], diodes)) > 1:
                 raise SpliceError(f"net {name} has no wiring in {args.routed}")
             base_nets[name] = routed_nets[name]
 
