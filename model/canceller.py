@@ -5,9 +5,10 @@ from dataclasses import dataclass, field, replace
 from fixed import saturate, to_signed, to_unsigned
 from crossing import sample_edge
 from params import (BIST_CYCLES, BIST_START_EDGES, BIST_SWEEP_CYCLES, BLOCK_SAMPLES, BROADCAST_SWAP, COEF_BITS,
-                    DELAY_MAX, DELAY_MIN, DIAG_LOAD_SHIFT, FRAME_BLOCK_POSITION, OUT_BITS, PATHS, SWEEP_MAX, SWEEP_MIN,
-                    TAPS, UPDATES_DEFAULT, UPDATES_IN_TIME, UPDATES_OVERRUN)
+                    DELAY_MAX, DELAY_MIN, DIAG_LOAD_SHIFT, FRAME_BLOCK_POSITION, OUT_BITS, OUTPUT_LOAD_EDGES, PATHS,
+                    SWEEP_MAX, SWEEP_MIN, TAPS, UPDATES_DEFAULT, UPDATES_IN_TIME, UPDATES_OVERRUN)
 from path import Path
+from range_flags import RangeFlags, out_of_range
 from refcorr import ReferenceCorrelator
 from solver import build_matrix, dcd
 from strobes import StrobeCheck
@@ -24,7 +25,8 @@ VERSION = 0x00C
 COEF = 0x400
 COEF_COUNT = 4 * TAPS
 ID_VALUE = (0x494353 << 8) | TAPS
-VERSION_VALUE = 0x0000_0200
+OUT_RANGE_SHIFT = 7
+OUT_RANGE_FIELDS = 3 << OUT_RANGE_SHIFT
 
 # Block positions at which a coefficient or BLOCKS read sees the state of the block start
 READ_POSITIONS = range(8, 41)
@@ -35,6 +37,38 @@ BUS_SIDE = {ID, CTRL, SOLVER, *DELAY}
 # Cycles around BIST in which an access that may wait or cross late has no single outcome
 BIST_GUARD = 40
 BUS_SIDE_LAG = 20
+
+
+@dataclass(frozen=True)
+class Release:
+    version: int
+    out_range: bool
+
+
+# Releases of ics_top
+RELEASES = {
+    "2.0": Release(version=0x0000_0200, out_range=False),
+    "2.1": Release(version=0x0000_0201, out_range=True),
+}
+RELEASE_DEFAULT = "2.0"
+
+
+def range_outcome(sample, spans):
+    """Whether a branch output sets its range flag: True, False, or None where the estimates leave it open.
+
+    spans holds each path's ((low, high) of I, (low, high) of Q), or None for an estimate without a bound.
+    """
+    if None in spans:
+        return None
+    surely = False
+    for part in (0, 1):
+        low = saturate(sample[part] - sum(span[part][1] for span in spans), OUT_BITS)
+        high = saturate(sample[part] - sum(span[part][0] for span in spans), OUT_BITS)
+        if out_of_range(low) and out_of_range(high) and (low < 0) == (high < 0):
+            surely = True
+        elif out_of_range(low) or out_of_range(high):
+            return None
+    return surely
 
 
 class ModelError(Exception):
@@ -70,7 +104,8 @@ class Canceller:
     """Sample-accurate model of ics_top with its four ics_path partitions."""
 
     def __init__(self, load_shift=DIAG_LOAD_SHIFT, updates_limit=UPDATES_IN_TIME, correlator=ReferenceCorrelator,
-                 bist_failing=0):
+                 bist_failing=0, release=RELEASE_DEFAULT):
+        self.release = RELEASES[release]
         self.load_shift = load_shift
         self.bist_failing = bist_failing
         self.updates_limit = updates_limit
@@ -124,6 +159,10 @@ class Canceller:
         self.block_start = None
         self.free_block = False
         self.free_next = False
+        self.block_values = {}
+        self.range_flags = RangeFlags()
+        self.previous_magnitude = {key: 0 for key in PATHS}
+        self.status_open = 0
 
     def rst_n(self, cycle, length):
         self._advance(cycle)
@@ -220,6 +259,7 @@ class Canceller:
         if self.position == 0:
             self.block_start = cycle
             self.block_starts.append(cycle)
+            self.block_values = {}
         frame_block = self.position == FRAME_BLOCK_POSITION
 
         # Settings reach the cfg_ ports with frame_block or frame_restart
@@ -262,9 +302,36 @@ class Canceller:
         last = self.bist_start is not None and cycle == self._bist_end()
         output = Output(cycle, self.block_serial, self.position, out, {key: slots[key][0] for key in PATHS},
                         not self.free_block and not self.open_samples and known and not last)
+        if self.release.out_range:
+            self._flag_ranges(cycle, rx, slots, last)
+        self.previous_magnitude = {key: slots[key][5] for key in PATHS}
         self.open_samples = max(0, self.open_samples - 1)
         self.outputs.append(output)
         return output
+
+    def _flag_ranges(self, cycle, rx, slots, last):
+        for receive in (0, 1):
+            keys = ((0, receive), (1, receive))
+
+            # Around an early strobe the crossbar may take a neighbouring estimate or zero, so only its magnitude
+            # is bounded
+            if self.open_samples:
+                bounds = [self._magnitude_around(key, slots[key]) for key in keys]
+                spans = [None if bound is None else ((-bound, bound),) * 2 for bound in bounds]
+            else:
+                spans = [slots[key][4] for key in keys]
+            outcome = range_outcome(rx[receive], spans)
+
+            # The sweep after BIST may clear the crossbar before the last sample reaches the output registers
+            if last and outcome:
+                outcome = None
+            if outcome is not False:
+                self.range_flags.load(cycle + OUTPUT_LOAD_EDGES, receive, outcome)
+
+    def _magnitude_around(self, key, slot):
+        """Largest estimate magnitude of a path from the sample before to two after, None where unbounded."""
+        magnitudes = [self.previous_magnitude[key], slot[5]] + [entry[5] for entry in self.paths[key].pipeline]
+        return None if None in magnitudes else max(magnitudes)
 
     def _restart(self):
         # Discard the interrupted block, its statistics and the solve in flight
@@ -347,15 +414,18 @@ class Canceller:
             self.solves += 1
         self.solve_pending = {}
 
+        # A write after this block began may miss its broadcast, so the next block is left open
+        written = self.last_coefficient_write
+        self.free_next = written is not None and written >= self.block_start
+
         # BIST that started after the broadcast cleared the memory that it carried
         memory = self.bist_memory if self.bist_block == self.block_serial else self.memory
         for key, path in self.paths.items():
             start = coefficient_index(key[0], key[1], 0)
-            path.load(memory[start:start + TAPS])
-
-        # A write after this block began may miss its broadcast, so the next block is left open
-        written = self.last_coefficient_write
-        self.free_next = written is not None and written >= self.block_start
+            choices = None
+            if self.free_next:
+                choices = [{memory[index]} | self.block_values.get(index, set()) for index in range(start, start + TAPS)]
+            path.load(memory[start:start + TAPS], choices)
         self.coefficient_log.append((self.block_serial + 1, list(self.memory)))
 
     def _cut_broadcast(self, known, solved):
@@ -466,6 +536,10 @@ class Canceller:
             self.rx_error &= not data & 1
             self.tx_error &= not data & 2
             self.overrun &= not data & 4
+            if self.release.out_range:
+                bits = data >> OUT_RANGE_SHIFT & 3
+                self._exactly(lambda at: self.range_flags.after_clear(at, bits, edge + 2), edge)
+                self.range_flags.clear(edge, bits)
             return True
         if address == BIST:
             if data & 1:
@@ -490,6 +564,7 @@ class Canceller:
                 raise ModelError("APB coefficient write in a block in which the solver writes the same branch")
             value = (to_signed(data >> 16, COEF_BITS), to_signed(data, COEF_BITS))
             if value != self.memory[index]:
+                self.block_values.setdefault(index, {self.memory[index]}).add(value)
                 self.memory[index] = value
                 self.last_coefficient_write = edge
             return True
@@ -525,7 +600,7 @@ class Canceller:
 
         # VERSION is answered by the bus side alone, whatever rst_n, the sweep or BIST are doing
         if address == VERSION:
-            return True, VERSION_VALUE
+            return True, self.release.version
         if self._refused(edge, address):
             return False, 0
         if address == ID:
@@ -564,8 +639,25 @@ class Canceller:
         if self.overrun_branches and self.position is not None and self.position > 200:
             raise ModelError("STATUS.OVERRUN may or may not be set yet")
         busy = self._exactly(self._bist_busy, edge)
-        return (int(self.rx_error) | int(self.tx_error) << 1 | int(self.overrun) << 2
-                | int(self.pending) << 3 | int(busy) << 4)
+        value = (int(self.rx_error) | int(self.tx_error) << 1 | int(self.overrun) << 2
+                 | int(self.pending) << 3 | int(busy) << 4)
+        self.status_open = 0
+        if not self.release.out_range:
+            return value
+
+        # A flag that differs between the two edges at which the access may cross is left open, like one that
+        # the model cannot know
+        flags = self.range_flags.seen(edge)
+        if not self.edge_exact:
+            later = self.range_flags.seen(edge + 1)
+            flags = [flag if flag == other else None for flag, other in zip(flags, later)]
+        self.range_flags.settle(edge)
+        for branch, flag in enumerate(flags):
+            if flag is None:
+                self.status_open |= 1 << (OUT_RANGE_SHIFT + branch)
+            else:
+                value |= flag << (OUT_RANGE_SHIFT + branch)
+        return value
 
 
 # Stimulus and requests
@@ -592,6 +684,7 @@ class Request:
     value: int = None
     edge: int = None
     exact: bool = True
+    open_bits: int = 0
 
 
 def run(lines, requests, model=None):
@@ -619,6 +712,11 @@ def run(lines, requests, model=None):
             item.okay = model.apb_write(item.edge, item.address, item.data, item.cut)
         elif item.action == "read":
             item.okay, item.value = model.apb_read(item.edge, item.address)
+
+            # A range flag that the model leaves open is taken out of the read's mask
+            if item.okay and item.address & 0xFFC == STATUS:
+                item.open_bits = model.status_open & item.mask
+                item.mask &= ~item.open_bits
             if item.okay and item.address & 0xFFC == STATUS and item.mask & 8 and model.pending_unsure:
                 raise ModelError("STATUS.PENDING after a write that presetn may have cut")
             if item.okay and item.address & 0xFFC == BLOCKS and item.mask >> 16 and not model.solves_known:

@@ -8,8 +8,8 @@ from pathlib import Path
 
 import numpy as np
 
-from canceller import (BIST, BLOCKS, COEF, CTRL, DELAY, ID, READ_POSITIONS, SOLVER, STATUS, VERSION, VERSION_VALUE,
-                       Canceller, Request, coefficient_index, run)
+from canceller import (BIST, BLOCKS, COEF, CTRL, DELAY, ID, OUT_RANGE_FIELDS, OUT_RANGE_SHIFT, READ_POSITIONS,
+                       RELEASE_DEFAULT, RELEASES, SOLVER, STATUS, VERSION, Canceller, Request, coefficient_index, run)
 from channel import Channel, Streams, band_limited, cancellation, noise, quantize, received
 from crossing import PCLK_PERIOD, TimingError, clk_fall, clk_rise, rising_pclk_after, sample_edge
 from fixed import to_unsigned
@@ -138,8 +138,14 @@ def channel_coefficients(channel):
 class Case:
     """Streams, requests and expectations of one test case."""
 
+    # Release and output folder of the run, set from the command line
+    release = RELEASE_DEFAULT
+    root = CASES
+
     def __init__(self, name, seed):
         self.name = name
+        self.version = RELEASES[self.release].version
+        self.status_fields = STATUS_FIELDS | (OUT_RANGE_FIELDS if RELEASES[self.release].out_range else 0)
         self.rng = np.random.default_rng(seed)
         self.streams = Streams()
         self.requests = []
@@ -224,10 +230,10 @@ class Case:
         """Run the model on the case and write its files; returns a summary."""
         rx, leak = received(self.rng, self.channel, self.streams, tx)
         lines = self.streams.lines(tx, rx)
-        model = run(lines, self.requests, Canceller(bist_failing=self.bist_failing))
+        model = run(lines, self.requests, Canceller(bist_failing=self.bist_failing, release=self.release))
         self.check(model)
 
-        folder = CASES / self.name
+        folder = self.root / self.name
         folder.mkdir(parents=True, exist_ok=True)
         write_mem(folder / "stim.mem", stim_words(lines), 28)
         write_mem(folder / "expect.mem", expect_words(model.outputs), 16)
@@ -244,6 +250,8 @@ class Case:
             "events": len(self.requests),
             "figures": figures,
             "solves": model.solves,
+            "flags": [flag_text(request) for request in self.requests if request.action == "read" and request.okay
+                      and request.address & 0xFFC == STATUS and (request.mask | request.open_bits) & OUT_RANGE_FIELDS],
         }
 
     def check(self, model):
@@ -261,8 +269,13 @@ class Case:
         # Check the responses
         for request, okay, value in self.expected:
             assert request.okay == okay, f"{self.name}: {request}"
+
+            # The range flags of a STATUS read are the model's, and the case gives the other fields
+            fields = request.mask
+            if request.address & 0xFFC == STATUS:
+                fields &= ~OUT_RANGE_FIELDS
             if value is not None:
-                assert request.value == value & request.mask, f"{self.name}: {request}"
+                assert request.value & fields == value & fields, f"{self.name}: {request}"
 
         # Check where settings writes and reads fall
         for request in self.requests:
@@ -296,6 +309,14 @@ class Case:
                 end = request.cycle + request.data + SWEEP_MAX
                 assert not any(request.cycle - 5 < cycle < end for cycle in rx_cycles), f"{self.name}: rx near rst_n"
                 assert not any(request.cycle <= cycle < end for cycle in self.streams.tx_cycles), f"{self.name}: tx in rst_n"
+
+
+def flag_text(request):
+    """OUT_RANGE0 and OUT_RANGE1 as a STATUS read expects them, with ? for a flag left open."""
+    text = ""
+    for bit in (OUT_RANGE_SHIFT, OUT_RANGE_SHIFT + 1):
+        text += "?" if request.open_bits >> bit & 1 else str(request.value >> bit & 1)
+    return text
 
 
 # Memory files
@@ -406,7 +427,7 @@ def converge():
 
     # Coefficients kept through the steps
     case.read_coefficients(case.at(27, 8), (0, 1, 2 * TAPS, 2 * TAPS + 1))
-    case.read(case.at(27, 100), STATUS, mask=STATUS_FIELDS, value=0x2)
+    case.read(case.at(27, 100), STATUS, mask=case.status_fields, value=0x2)
 
     # References in half the band
     case.channel = Channel(case.rng, delays, gain=0.4)
@@ -470,9 +491,9 @@ def strobe_errors():
 
     # STATUS after each error, then cleared
     for block, bit in ((4, 0x1), (7, 0x1), (10, 0x2), (13, 0x2)):
-        cycle = case.read(case.at(block, 100), STATUS, mask=STATUS_FIELDS, value=bit)
+        cycle = case.read(case.at(block, 100), STATUS, mask=case.status_fields, value=bit)
         cycle = case.write(cycle, STATUS, bit)
-        case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+        case.read(cycle, STATUS, mask=case.status_fields, value=0)
 
     # The swap after every interrupted block is skipped
     for block in (5, 8, 11, 14):
@@ -500,9 +521,9 @@ def adapt_toggle():
     case.configure(case.at(0, 60), ctrl=3)
     case.configure(case.at(2, 60), ctrl=1)
     cycle = case.configure(case.at(3, 40), ctrl=3)
-    case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0x8)
+    case.read(cycle, STATUS, mask=case.status_fields, value=0x8)
     case.configure(case.at(3, 90), ctrl=1)
-    case.read(case.at(4, 30), STATUS, mask=STATUS_FIELDS, value=0)
+    case.read(case.at(4, 30), STATUS, mask=case.status_fields, value=0)
     case.configure(case.at(4, 60), ctrl=3)
     case.configure(case.at(6, 60), ctrl=1)
     case.configure(case.at(7, 60), ctrl=3)
@@ -598,7 +619,7 @@ def resets():
     case.write(write, CTRL, 3, cut=True)
     cycle = case.presetn(write + 3, 4)
     cycle = case.read(cycle, DELAY_ADDRESS[(0, 0)], mask=0x3FF, value=16)
-    case.read(case.at(3, 100), STATUS, mask=STATUS_FIELDS, value=0)
+    case.read(case.at(3, 100), STATUS, mask=case.status_fields, value=0)
 
     # A STATUS read whose acknowledge is returning when rst_n falls ends at once, then an access in the first
     # cycle after the reset
@@ -606,7 +627,7 @@ def resets():
     case.read(reset_cycle + 10, ID, okay=False)
     cycle = reset_cycle + 10 + RESET_QUIET
     cycle = case.read(cycle, CTRL, mask=0x3, value=0)
-    cycle = case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+    cycle = case.read(cycle, STATUS, mask=case.status_fields, value=0)
     cycle = case.read(cycle, COEF, value=0)
     cycle = case.configure(cycle, ctrl=3, delays=delays)
     case.load(cycle, coefficients)
@@ -635,7 +656,7 @@ def apb_map():
     cycle = case.read(cycle, SOLVER, mask=0x3F, value=8)
     for address in DELAY:
         cycle = case.read(cycle, address, mask=0x3FF, value=4)
-    cycle = case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+    cycle = case.read(cycle, STATUS, mask=case.status_fields, value=0)
     cycle = case.read(cycle, BLOCKS, value=0)
     cycle = case.read(cycle, BIST, mask=0x1FF07, value=0)
     cycle = case.read_coefficients(cycle, (0, 4 * TAPS - 1))
@@ -657,7 +678,7 @@ def apb_map():
         cycle = case.write(cycle, DELAY_ADDRESS[(1, 0)], value, okay=False)
     cycle = case.read(cycle, DELAY_ADDRESS[(1, 0)], mask=0x3FF, value=4)
     cycle = case.read(cycle, BLOCKS, value=0)
-    cycle = case.read(cycle, VERSION, value=VERSION_VALUE)
+    cycle = case.read(cycle, VERSION, value=case.version)
     for address in (0x02C, 0x3FC, COEF + 16 * TAPS, 0xFFC):
         cycle = case.read(cycle, address, okay=False)
     for address in (VERSION, COEF + 16 * TAPS):
@@ -671,8 +692,8 @@ def apb_map():
 
     # Settings for the traffic, pending until block 0
     cycle = case.configure(cycle, ctrl=1, solver=8, delays=delays)
-    case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0x8)
-    case.read(case.at(0, 60), STATUS, mask=STATUS_FIELDS, value=0)
+    case.read(cycle, STATUS, mask=case.status_fields, value=0x8)
+    case.read(case.at(0, 60), STATUS, mask=case.status_fields, value=0)
 
     # Coefficient writes in block 1 are used from block 3 at the latest
     coefficients = channel_coefficients(case.channel)
@@ -686,9 +707,9 @@ def apb_map():
     # SOLVER 63 overruns in block 6, so block 7 runs on the set of block 6
     case.configure(case.at(4, 45), ctrl=3, solver=63)
     case.configure(case.at(6, 20), ctrl=1)
-    cycle = case.read(case.at(7, 8), STATUS, mask=STATUS_FIELDS, value=0x4)
+    cycle = case.read(case.at(7, 8), STATUS, mask=case.status_fields, value=0x4)
     cycle = case.write(cycle, STATUS, 0x4)
-    cycle = case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+    cycle = case.read(cycle, STATUS, mask=case.status_fields, value=0)
 
     # The overrun leaves the memory open, so every coefficient is written again and read back
     rewritten = {index: coefficients.get(index, (index, -index)) for index in range(4 * TAPS)}
@@ -760,9 +781,9 @@ def bist():
     case.configure(case.at(2, 40), ctrl=0)
 
     # Clear the errors of the stop, then run BIST
-    cycle = case.read(stop + 100, STATUS, mask=STATUS_FIELDS, value=0x3)
+    cycle = case.read(stop + 100, STATUS, mask=case.status_fields, value=0x3)
     cycle = case.write(cycle, STATUS, 0x3)
-    case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+    case.read(cycle, STATUS, mask=case.status_fields, value=0)
     cycle = case.write(bist_start, BIST, 1)
 
     # Refused while it runs, and still BUSY in its last cycle
@@ -783,7 +804,7 @@ def bist():
 
     # A second run, cut by rst_n
     case.configure(case.at(block + 1, 100), ctrl=0)
-    cycle = case.read(second_stop + 100, STATUS, mask=STATUS_FIELDS, value=0x3)
+    cycle = case.read(second_stop + 100, STATUS, mask=case.status_fields, value=0x3)
     case.write(cycle, STATUS, 0x3)
     cycle = case.write(second_start, BIST, 1)
     case.read(cycle + 200, BIST, mask=0x7, value=0x1)
@@ -791,7 +812,7 @@ def bist():
 
     # DONE is clear, and D00 = 512 reads back the samples of the first blocks after the reset
     cycle = case.read(reset_cycle + 10 + RESET_QUIET, BIST, mask=0x1FF07, value=0)
-    cycle = case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+    cycle = case.read(cycle, STATUS, mask=case.status_fields, value=0)
     cycle = case.configure(cycle, ctrl=1, delays={**delays, (0, 0): 512})
     case.load(cycle, coefficients)
 
@@ -805,7 +826,7 @@ def bist():
 
     # Enabled at the restart after the sweep, so that block 0 runs on the kept set and block 1 on zeros
     cycle = case.read(after_third, BIST, mask=0x1FF07, value=0x2)
-    cycle = case.read(cycle, STATUS, mask=STATUS_FIELDS, value=0)
+    cycle = case.read(cycle, STATUS, mask=case.status_fields, value=0)
     cycle = case.read(cycle, COEF, value=0)
     case.configure(cycle, ctrl=1)
     block = serial[fourth]
@@ -849,7 +870,7 @@ def bist_fault():
     cycle = case.write(bist_start, BIST, 1)
     case.read(cycle + 200, BIST, mask=0x1FF07, value=0x1)
     case.read(first_done, BIST, mask=0x1FF07, value=0x106)
-    case.read(busy + BIST_CYCLES + 1 + BIST_SWEEP_CYCLES + 60, STATUS, mask=STATUS_FIELDS)
+    case.read(busy + BIST_CYCLES + 1 + BIST_SWEEP_CYCLES + 60, STATUS, mask=case.status_fields)
 
     # rst_n in test mode clears the outputs at once
     case.test_reset(case.streams.rx_cycles[-1] + 40, 20)
@@ -865,8 +886,14 @@ CASE_LIST = [workload, converge, delay_edges, delay_split, strobe_errors, adapt_
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--release", choices=sorted(RELEASES), default=RELEASE_DEFAULT,
+                        help=f"release of ics_top that the cases expect (default: {RELEASE_DEFAULT})")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the cases (default: tests/cases)")
     args = parser.parse_args()
     selected = [case for case in CASE_LIST if not args.names or case.__name__ in args.names]
+    Case.release = args.release
+    Case.root = args.out.resolve()
+    print(f"release {args.release} into {Case.root}", flush=True)
 
     total = 0
     for build in selected:
@@ -878,6 +905,9 @@ def main():
         print(f"{summary['name']}: {summary['cycles']} cycles, {summary['samples']} samples "
               f"({summary['compared']} compared), {summary['events']} events, {summary['solves']} branch solves")
         print(f"  cancellation by block (dB, branch 0/1): {trend}", flush=True)
+        if RELEASES[args.release].out_range:
+            print(f"  OUT_RANGE0 and OUT_RANGE1 at each STATUS read: {' '.join(summary['flags']) or 'none read'}",
+                  flush=True)
     print(f"total: {total} cycles in {len(selected)} cases")
     return 0
 

@@ -40,6 +40,9 @@ SUM_BITS = 35
 RESIDUAL_BITS = 32
 MANTISSA_BITS = 14
 
+# clk edges from the one that samples an rx strobe to the one that loads its output
+OUTPUT_LOAD_EDGES = 3
+
 # Reset and memory timing, in clk cycles
 SWEEP_MIN = 256
 SWEEP_MAX = 270

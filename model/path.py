@@ -9,6 +9,9 @@ from params import DELAY_MIN, EST_BITS, SUM_BITS, TAPS
 
 ZERO = (0, 0)
 
+# Pipeline entry of an inactive estimate: (est, dly, active, known, span, magnitude)
+IDLE = (ZERO, ZERO, False, True, (ZERO, ZERO), 0)
+
 
 def filter_estimate(window, coef):
     """Estimate from a window of TAPS samples and TAPS coefficients, both (TAPS, 2)."""
@@ -17,6 +20,26 @@ def filter_estimate(window, coef):
     sum_i = int(np.dot(h_i, x_i)) - int(np.dot(h_q, x_q))
     sum_q = int(np.dot(h_i, x_q)) + int(np.dot(h_q, x_i))
     return (saturate((sum_i + 8192) >> 14, EST_BITS), saturate((sum_q + 8192) >> 14, EST_BITS))
+
+
+def estimate_bounds(window, choices):
+    """Span of each part of the estimate where tap k may take any coefficient of choices[k], and a bound on the
+    magnitude of any estimate of the window. Both are None where a coefficient is unknown."""
+    if any(None in values for values in choices):
+        return None, None
+    low, high, magnitude = [0, 0], [0, 0], [0, 0]
+    for (x_i, x_q), values in zip(window.tolist(), choices):
+        terms = [(h_i * x_i - h_q * x_q, h_i * x_q + h_q * x_i) for h_i, h_q in values]
+        for part in (0, 1):
+            low[part] += min(term[part] for term in terms)
+            high[part] += max(term[part] for term in terms)
+        magnitude[0] += max(abs(h_i * x_i) + abs(h_q * x_q) for h_i, h_q in values)
+        magnitude[1] += max(abs(h_i * x_q) + abs(h_q * x_i) for h_i, h_q in values)
+
+    def rounded(total):
+        return saturate((total + 8192) >> 14, EST_BITS)
+    span = tuple((rounded(low[part]), rounded(high[part])) for part in (0, 1))
+    return span, rounded(max(magnitude)) + 1
 
 
 class Path:
@@ -35,7 +58,8 @@ class Path:
         self.reads = np.zeros((TAPS + 2, 2), np.int64)
         self.coef = np.zeros((TAPS, 2), np.int64)
         self.coef_known = True
-        self.pipeline = deque([(ZERO, ZERO, False, True), (ZERO, ZERO, False, True)])
+        self.choices = None
+        self.pipeline = deque([IDLE, IDLE])
         self.clear_sums()
 
     def clear_sums(self):
@@ -51,7 +75,7 @@ class Path:
         return changed
 
     def frame_slot(self, written, hold):
-        """Work of the frame_slot of sample n; returns (est, dly, active, known) of sample n.
+        """Work of the frame_slot of sample n; returns the pipeline entry of sample n (see IDLE).
 
         written counts the reference samples since rst_n, a strobe in this
         cycle included. A hold that begins here counts only later samples.
@@ -74,9 +98,11 @@ class Path:
         if active:
             estimate = filter_estimate(window, self.coef)
             delayed = (int(window[0, 0]), int(window[0, 1]))
+            choices = self.choices or [[value] for value in self.coef.tolist()]
+            span, magnitude = estimate_bounds(window, choices if self.coef_known else [[None]])
+            self.pipeline.append((estimate, delayed, active, self.coef_known, span, magnitude))
         else:
-            estimate, delayed = ZERO, ZERO
-        self.pipeline.append((estimate, delayed, active, self.coef_known or not active))
+            self.pipeline.append(IDLE)
         return self.pipeline.popleft()
 
     def correlate(self, error, active, adapt):
@@ -100,8 +126,10 @@ class Path:
         self.clear_sums()
         return sums, valid
 
-    def load(self, coef):
-        """Load the active set; a coefficient of None is unknown."""
+    def load(self, coef, choices=None):
+        """Load the active set; a coefficient of None is unknown. choices gives every value that each tap may
+        take where the broadcast may miss a write."""
         self.coef_known = all(value is not None for value in coef)
+        self.choices = choices
         coef = [ZERO if value is None else value for value in coef]
         self.coef = np.array(coef, np.int64).reshape(TAPS, 2)
