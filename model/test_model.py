@@ -1,13 +1,20 @@
 #!/usr/bin/env python3
 """Reference model self-checks"""
 
+import argparse
+import os
+import subprocess
 import sys
+import tempfile
+from pathlib import Path
 
 import numpy as np
 
+from canceller import STATUS, VERSION, Canceller, range_outcome
 from crossing import sample_edge
-from params import TAPS
+from params import PATHS, TAPS
 from path import filter_estimate
+from range_flags import RangeFlags, out_of_range
 from refcorr import accumulate, normalize, pack_word
 import solver
 from solver import dcd
@@ -97,24 +104,182 @@ def check_sample_edges():
     assert sample_edge(139) == (148, False), sample_edge(139)
 
 
+def check_range_values():
+    # Bits 13 and 12 differ from 4096 up and below -4096, clamped values included
+    for value, expected in ((4095, False), (4096, True), (-4096, False), (-4097, True), (8191, True), (-8192, True),
+                            (0, False), (-1, False)):
+        assert out_of_range(value) == expected, f"{value} gives {out_of_range(value)}"
+
+    # 2047 less estimates of -2048 and 0 is 4095, and one step more is 4096
+    def point(i, q):
+        return (i, i), (q, q)
+
+    assert range_outcome((2047, 0), [point(-2048, 0), point(0, 0)]) is False
+    assert range_outcome((2047, 0), [point(-2048, 0), point(-1, 0)]) is True
+    assert range_outcome((-2048, -2048), [point(0, 1024), point(0, 1025)]) is True, "-4097 in Q"
+    assert range_outcome((2047, 2047), [point(-32768, 0), point(-32768, 0)]) is True, "clamp"
+
+    # A span that reaches past 4095 from below leaves the flag open, one wholly past it sets it
+    assert range_outcome((0, 0), [((-4000, 0), (0, 0)), point(0, 0)]) is False
+    assert range_outcome((0, 0), [((-4200, 0), (0, 0)), point(0, 0)]) is None
+    assert range_outcome((0, 0), [((-8000, -4200), (0, 0)), point(0, 0)]) is True
+    assert range_outcome((0, 0), [None, point(0, 0)]) is None
+
+
+def check_range_timing():
+    # Output loaded at edge 103 is seen by an access at edge 104, not 103
+    flags = RangeFlags()
+    flags.load(103, 0, True)
+    assert flags.seen(103) == [0, 0] and flags.seen(104) == [1, 0], flags.seen(104)
+
+    # A held value loads once, so a clear sticks
+    flags.clear(110, 1)
+    assert flags.seen(111) == [0, 0] and flags.seen(500) == [0, 0]
+
+    # A set at the clearing edge wins, one an edge before does not
+    flags.load(119, 1, True)
+    flags.load(120, 0, True)
+    flags.clear(120, 3)
+    assert flags.seen(121) == [1, 0], flags.seen(121)
+
+    # An open load leaves a clear flag open and a set one set
+    flags.load(130, 0, None)
+    flags.load(130, 1, None)
+    assert flags.seen(131) == [1, None], flags.seen(131)
+
+
+def status_after(release, outputs, accesses):
+    """STATUS reads of a model that loads outputs (cycle, branch, est_i, est_q against rx 2047 - 2048j) and runs
+    accesses (edge, data to write or None to read)."""
+    model = Canceller(release=release)
+    idle = ((0, 0), (0, 0), False, True, ((0, 0), (0, 0)), 0)
+    reads = []
+    for cycle, branch, est_i, est_q in outputs:
+        slots = {key: idle for key in PATHS}
+        slots[(0, branch)] = ((est_i, est_q), (0, 0), True, True, ((est_i, est_i), (est_q, est_q)), 0)
+        model._flag_ranges(cycle, ((2047, -2048), (2047, -2048)), slots, False)
+    for edge, data in accesses:
+        if data is None:
+            okay, value = model.apb_read(edge, STATUS)
+            reads.append(value >> 7 & 3 if okay else None)
+        else:
+            model.apb_write(edge, STATUS, data)
+    return reads, model.apb_read(0, VERSION)[1]
+
+
+def check_range_registers():
+    # 4095 at cycle 100, 4096 at 106 (edge 109), -4097 in Q at 112 (edge 115), clamp at 190 (edge 193) and 197
+    outputs = [(100, 0, -2048, 0), (106, 0, -2049, 0), (112, 1, 0, 2049), (190, 0, -32768, 0), (197, 1, -32768, 0)]
+    accesses = [(109, None), (110, None), (116, None), (150, 0x180), (151, None), (193, 0x80), (200, 0x100),
+                (201, None), (210, 0x183), (211, None)]
+    reads, version = status_after("2.1", outputs, accesses)
+    assert version == 0x0000_0201, hex(version)
+    assert reads == [0, 1, 3, 0, 3, 0], reads
+
+    # Release 2.0 has no flags
+    reads, version = status_after("2.0", outputs, accesses)
+    assert version == 0x0000_0200, hex(version)
+    assert reads == [0, 0, 0, 0, 0, 0], reads
+
+
+def generate(release, folder):
+    """Run the case generator into folder, failing on any error it reports."""
+    print(f"  generating release {release} cases", flush=True)
+    result = subprocess.run([sys.executable, "gen_cases.py", "--release", release, "--out", str(folder)],
+                            cwd=Path(__file__).resolve().parent, env={**os.environ, "OMP_NUM_THREADS": "1"},
+                            capture_output=True, text=True)
+    assert result.returncode == 0, f"gen_cases.py exit {result.returncode}: {result.stderr.strip()[-400:]}"
+
+
+def case_files(folder):
+    files = sorted(path.relative_to(folder) for path in folder.glob("*/*") if path.is_file())
+    assert files, f"no case files in {folder}"
+    return files
+
+
+def event_fields(line):
+    word = int(line, 16)
+    return word >> 64, word >> 56 & 0xFF, word >> 44 & 0xFFF, word & 0xFFFFFFFF
+
+
+def check_cases_2_0():
+    # Generated at release 2.0, the cases equal the committed ones byte for byte
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch)
+        generate("2.0", folder)
+        committed = case_files(COMMITTED)
+        assert case_files(folder) == committed, "the generated case files differ from the committed list"
+        for name in committed:
+            assert (folder / name).read_bytes() == (COMMITTED / name).read_bytes(), f"{name} differs"
+
+
+def check_cases_2_1():
+    # Generated at release 2.1, only VERSION reads and STATUS masks and flags differ from the committed cases
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch)
+        generate("2.1", folder)
+        committed = case_files(COMMITTED)
+        assert case_files(folder) == committed, "the generated case files differ from the committed list"
+        changes = {"VERSION": 0, "mask": 0, "flags set": 0}
+        for name in committed:
+            old = (COMMITTED / name).read_text().splitlines()
+            new = (folder / name).read_text().splitlines()
+            if name.name != "events.mem":
+                assert old == new, f"{name} differs"
+                continue
+            assert old[0] == new[0] and len(old) == len(new), f"{name}: header or length differs"
+            for number, (before, after) in enumerate(zip(old[1:], new[1:]), 2):
+                cycle, kind, address, data = event_fields(before)
+                fields = event_fields(after)
+                assert fields[:3] == (cycle, kind, address), f"{name} line {number}: {before} against {after}"
+                where = f"{name} line {number}"
+                if kind == 3 and address == VERSION:
+                    assert (data, fields[3]) == (0x0000_0200, 0x0000_0201), f"{where}: VERSION {fields[3]:#x}"
+                    changes["VERSION"] += 1
+                elif kind == 8 and address == STATUS and data == 0x1F:
+                    assert fields[3] == 0x19F, f"{where}: STATUS mask {fields[3]:#x}"
+                    changes["mask"] += 1
+                elif kind == 7:
+                    assert (data ^ fields[3]) & ~0x180 == 0, f"{where}: STATUS {data:#x} against {fields[3]:#x}"
+                    changes["flags set"] += fields[3] & 0x180 != 0
+                else:
+                    assert before == after, f"{where}: {before} against {after}"
+        print(f"  changed: {changes['VERSION']} VERSION reads, {changes['mask']} STATUS masks, "
+              f"{changes['flags set']} STATUS reads with a flag set", flush=True)
+        assert changes["VERSION"] and changes["mask"] and changes["flags set"], f"too few changes: {changes}"
+
+
 CHECKS = [
     ("filter rounding and saturation", check_filter_rounding),
     ("lag-word renormalization", check_lag_words),
     ("DCD steps", check_dcd_steps),
     ("DCD step saturation", check_dcd_saturation),
     ("sample edge of an access", check_sample_edges),
+    ("range flag values", check_range_values),
+    ("range flag timing", check_range_timing),
+    ("range flags in STATUS", check_range_registers),
+    ("release 2.0 cases", check_cases_2_0),
+    ("release 2.1 cases", check_cases_2_1),
 ]
+
+COMMITTED = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 def main():
+    global COMMITTED
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", type=Path, default=COMMITTED, help="committed cases (default: tests/cases)")
+    COMMITTED = parser.parse_args().cases.resolve()
+
     failed = 0
     for name, check in CHECKS:
+        print(f"{name}: running", flush=True)
         try:
             check()
-            print(f"{name}: ok")
-        except AssertionError as error:
+            print(f"{name}: ok", flush=True)
+        except Exception as error:
             failed += 1
-            print(f"{name}: FAILED {error}")
+            print(f"{name}: FAILED {type(error).__name__}: {error}", flush=True)
     print(f"{len(CHECKS) - failed} of {len(CHECKS)} checks passed")
     return 1 if failed else 0
 
