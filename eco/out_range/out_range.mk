@@ -25,7 +25,7 @@ $(OUT_RANGE_SRC)/patched: $(OUT_RANGE_SRC)/src.stamp
 	$(foreach patch,$(OUT_RANGE_PATCHES),patch -p1 -F0 -N --no-backup-if-mismatch -d $(OUT_RANGE_SRC) < $(patch) &&) true
 	@if find $(OUT_RANGE_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "out_range: a patch left rejects" >&2; exit 1; fi
 	sed -e 's#^\(-y \|+incdir+\)\?\(rtl\|tb/\)#\1$(OUT_RANGE_SRC)/\2#' $(OUT_RANGE_SRC)/tb/ics_top_tb.f > $(OUT_RANGE_SRC)/ics_top_tb.f
-	cd model && python3 gen_cases.py --release $(OUT_RANGE_RELEASE) --out $(abspath $(OUT_RANGE_SRC))/tests/cases
+	cd model && OMP_NUM_THREADS=1 python3 gen_cases.py --release $(OUT_RANGE_RELEASE) --out $(abspath $(OUT_RANGE_SRC))/tests/cases
 	touch $@
 
 # Synthesize the patched top with the partition as a hardened block, as the release 2.0 top is
