@@ -4,11 +4,12 @@
 
 # Range tests, giving 1 for a value within -4096 to 4095 (bits 13 and 12 equal). Each is bit 13 selecting bit 12 or
 # its inverse, but where a group's multiplexer output has no free Via1 site (groups 017 and 019) an OAI21 of both bits
-# and their NAND2 gives the same.
+# and their NAND2 gives the same. The OAI21's slow rise needs a buffer to reach group 018.
 spare_018_inv_0    sg13g2_inv_1   A=u_crossbar0.error_i[12] Y=out_range_b12n_0i
 spare_018_mux2     sg13g2_mux2_1  S=u_crossbar0.error_i[13] A0=out_range_b12n_0i A1=u_crossbar0.error_i[12] X=out_range_within_0i
 spare_019_nand2_0  sg13g2_nand2_1 A=u_crossbar0.error_q[13] B=u_crossbar0.error_q[12] Y=out_range_both_n_0q
 spare_019_oai21    sg13g2_o21ai_1 A1=u_crossbar0.error_q[13] A2=u_crossbar0.error_q[12] B1=out_range_both_n_0q Y=out_range_within_0q
+spare_019_buf4     sg13g2_buf_4   A=out_range_within_0q X=out_range_within_far_0q
 spare_025_inv_0    sg13g2_inv_1   A=u_crossbar1.error_i[12] Y=out_range_b12n_1i
 spare_025_mux2     sg13g2_mux2_1  S=u_crossbar1.error_i[13] A0=out_range_b12n_1i A1=u_crossbar1.error_i[12] X=out_range_within_1i
 spare_017_nand2_0  sg13g2_nand2_1 A=u_crossbar1.error_q[13] B=u_crossbar1.error_q[12] Y=out_range_both_n_1q
@@ -18,7 +19,7 @@ spare_017_oai21    sg13g2_o21ai_1 A1=u_crossbar1.error_q[13] A2=u_crossbar1.erro
 # registers' critical path, so it takes one inverter beside its driver, which a buffer repeats to both branches.
 spare_005_inv_0    sg13g2_inv_1   A=_04208_ Y=out_range_load_n
 spare_005_buf4     sg13g2_buf_4   A=out_range_load_n X=out_range_load_far_n
-spare_018_aoi21    sg13g2_a21oi_1 A1=out_range_within_0i A2=out_range_within_0q B1=out_range_load_far_n Y=out_range_set_0
+spare_018_aoi21    sg13g2_a21oi_1 A1=out_range_within_0i A2=out_range_within_far_0q B1=out_range_load_far_n Y=out_range_set_0
 spare_018_inv_1    sg13g2_inv_1   A=out_range_set_0 Y=out_range_set_n_0
 spare_018_buf4     sg13g2_buf_4   A=out_range_set_n_0 X=out_range_set_far_n_0
 spare_017_aoi21    sg13g2_a21oi_1 A1=out_range_within_1i A2=out_range_within_1q B1=out_range_load_far_n Y=out_range_set_1
