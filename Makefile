@@ -171,14 +171,15 @@ signoff-early-path: $(PATH_DIR)/3_place.def
 signoff-early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/ics_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/early-top
 
-# Continuous integration: bench of both levels, placement of both levels with their spares, equivalence, early
-# sign-off, the floorplan check and the spare check's cases
+# Continuous integration: bench of both levels and of the release 2.1 copy, placement of both levels with their
+# spares, equivalence, early sign-off, the floorplan check and the spare check's cases
 .PHONY: ci
-ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases
+ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path signoff-ci-out-range place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases
 	@echo "ci: all checks passed"
 
-# Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
-# Every step runs even when one before it fails, and the target fails if any did.
+# Whole sign-off: both levels of release 2.0 to GDS, the sign-off command on each and the project's own checks; then
+# the release 2.1 ECO on the release 2.0 top, once its base layers match the release 2.0 record, with its sign-off and
+# the project's checks on its database. Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_JOBS ?= -j $(THREADS)
 SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/ics_path.toml $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ics_path" \
@@ -194,10 +195,21 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_path" \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_top" \
 	"$(MAKE) --no-print-directory report-ir" \
-	"$(MAKE) --no-print-directory report-bist"
+	"$(MAKE) --no-print-directory report-bist" \
+	"$(MAKE) --no-print-directory check-base-layers" \
+	"$(MAKE) --no-print-directory synth-out-range final-out-range" \
+	"$(SIGNOFF) run signoff/ics_top_out_range.toml $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ics_top_out_range" \
+	$(foreach check,flat-timing clock scan-shift xprop,"$(MAKE) --no-print-directory check-$(check) STAGE=final $(OUT_RANGE_CHECK)") \
+	"$(MAKE) --no-print-directory check-floorplan-final $(OUT_RANGE_CHECK)" \
+	"$(MAKE) --no-print-directory check-spares-eco $(OUT_RANGE_CHECK)" \
+	"$(MAKE) --no-print-directory check-spares-eco-selftest $(OUT_RANGE_CHECK)" \
+	"$(MAKE) --no-print-directory check-em LEVEL=ics_top $(OUT_RANGE_CHECK)" \
+	"$(MAKE) --no-print-directory report-ir $(OUT_RANGE_CHECK)" \
+	"$(MAKE) --no-print-directory report-bist $(OUT_RANGE_CHECK)"
+OUT_RANGE_CHECK = TOP_CONFIG=ics_top_out_range
 
 .PHONY: signoff
-signoff: final-path final-top
+signoff: final-path final-top out-range-src
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		if ! eval "$$step"; then echo "signoff: FAILED $$step"; failed=$$((failed + 1)); fi; \
