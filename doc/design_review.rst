@@ -213,3 +213,41 @@ SPARE-8   minor     The tie outputs are on Metal1, so a fix in      No change: a
                     upper metal alone still needs the Metal1 and    those masks too.
                     Via1 masks to change METAL.
 ========  ========  ==============================================  ==============================================  ======================================
+
+Release 2.1 review
+------------------
+
+The plan's section on release 2.1 was reviewed once against the statement of
+work and the whole plan, and the plan carries every fix. The section was
+first written for a full-scale flag at -8,192 and 8,191, which RANGE-1
+replaced.
+
+========  ========  ==============================================  ==============================================  ======================================
+ID        Severity  Failing case                                    Fix                                             Covered by
+========  ========  ==============================================  ==============================================  ======================================
+RANGE-1   serious   A full-scale test of four 14-bit values needs   The flag is OUT_RANGEr: a value loaded into     The gate list with the spare, distance
+                    about 120 gates, 50 of them NOR-type, where a   out_r with bits 13 and 12 differing, taken      and Via1 access of every pin, made
+                    group has two NOR2. The output registers fill   from the crossbar's error registers in the hub  before routing (``runs/eco-out-range-
+                    the west margin, which has no group within      and qualified by the load net. About 25 gates   1.rst``); the spare check's ECO form;
+                    100 um and no spare track, and the clamp is an  in the hub groups, no ECO wire through the      the ECO sign-off with no cell added,
+                    internal net that the proof never pairs.        west channel mouth.                             moved or resized and base_layers kept.
+RANGE-2   serious   Cases regenerated from a model of release 2.1   The model takes the release as a setting. The   ``make model-check``: both case sets,
+                    expect VERSION 0x0201, so the unchanged         committed cases stay those of release 2.0, and  2.0 equal to the committed cases and
+                    release 2.0 bench fails on the 2.0 RTL and      the 2.1 cases are generated into the patched    2.1 differing only at VERSION and
+                    netlists; cases left at 2.0 disagree with the   copy. The bench's VERSION value and STATUS      STATUS bits 7 and 8; release 2.0
+                    model, and STATUS masks of 0x1F hide bits 7     mask change only in the testbench patch.        sign-off in the same ``make signoff``;
+                    and 8.                                                                                          the patched bench's STATUS reads.
+RANGE-3   minor     The spare check's group completeness and its    An ECO form on the ECO top: spares keep master  ``make check-spares-eco``, and
+                    150 um reach fail once any group is used.       and place, unused spares keep their ties, used  ``check-spares-eco-selftest``, which
+                                                                    ones match the gate list; remaining groups and  fails on a used spare that the gate
+                                                                    reach are recorded.                             list does not name.
+RANGE-4   minor     The output registers hold their value between   The flag is qualified by the net that loads     Bench runs that clear the flag while
+                    strobes and after a missing strobe, so an       the output registers, so each value sets it     an out-of-range value is held, and
+                    unqualified test sets the flag at every edge    once.                                           after a missing strobe.
+                    and a clear never sticks.
+RANGE-5   minor     The ECO route also releases nets near a         Other nets are routed again only where the      The gate list's Via1 count of every
+                    marker, and unused spare outputs and the free   router must make way, counted as                pin in the release 2.0 database, which
+                    tie of revision_0 may have Metal2 over their    nets_rerouted, and every chosen pin's Via1      stops the flow on a pin without a free
+                    access points.                                  access is checked in the release 2.0 database.  site; nets_rerouted in the ECO
+                                                                                                                    sign-off.
+========  ========  ==============================================  ==============================================  ======================================

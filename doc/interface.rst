@@ -166,12 +166,39 @@ flags are sticky and cleared only by rst_n or by a STATUS write (Access
 timing). rst_n clears both and holds them clear until the clk domain leaves
 reset, two clk edges after rst_n rises; presetn leaves them as they are.
 
+Cancelled output range
+----------------------
+
+From release 2.1, STATUS.OUT_RANGE0 and STATUS.OUT_RANGE1 flag the canceller
+itself failing. A receive sample lies within -2,048 to 2,047, and a working
+canceller's two estimates together stay within about that range, even just
+after a channel change. A cancelled value of 4,096 or more, or below -4,096,
+therefore needs estimates past receive full scale against the sample, as a
+diverging solve (N_U above 8) or a coefficient set written for another
+channel gives. Every value that the crossbar clamps is such a value, while
+the receive clip flags cannot show a failed canceller at all.
+
+OUT_RANGEr is set at the clk edge that loads a cancelled value of branch r
+into out_r_i and out_r_q, the edge at which out_strobe rises (E0+3 for the
+sample taken at E0), when bits 13 and 12 of out_r_i or of out_r_q differ:
+a value from 4,096 to 8,191 or from -8,192 to -4,097. 4,095 and -4,096 set
+nothing. A STATUS read whose sample edge is that edge or later returns the
+flag set. Each loaded value sets the flag once. A value held in the output
+registers between strobes, or after a missing strobe, does not set it again,
+so a clear sticks. out* are zero during rst_n and the initialization sweep,
+and with the canceller disabled they carry the receive samples, so the flags
+cannot set then. A value loaded during BIST counts as any other. The flags
+are sticky and cleared only by rst_n or by a STATUS write (Access timing).
+rst_n clears both and holds them clear until the clk domain leaves reset;
+presetn leaves them as they are.
+
 Version
 -------
 
 From release 2.0, VERSION (0x00C) tells software which release it runs on.
 BASE is the release of the base layers, 2, and METAL counts the metal-only
-releases made on them, 0 at release 2.0, so release 2.0 reads 0x0000_0200.
+releases made on them, 0 at release 2.0 and 1 at release 2.1, so release 2.0
+reads 0x0000_0200 and release 2.1 reads 0x0000_0201.
 Each METAL bit is wired to one of the two tie cells of its own revision
 cell, so a metal-only release changes METAL together with its fix.
 
@@ -187,7 +214,9 @@ Releases 1.0 and 1.1 end every access to 0x00C with PSLVERR, so a driver
 that reads VERSION once presetn is released knows the release: PSLVERR means
 release 1.x, and a BASE of 2 or more release 2.0 or later. Release 1.1 cannot
 be told from release 1.0 by any register, and a release 1.0 part reads
-STATUS bits 5 and 6 as 0. ID keeps its release 1.x value and timing.
+STATUS bits 5 and 6 as 0. ID keeps its release 1.x value and timing. METAL
+tells release 2.1 (1) from release 2.0 (0), and a release 2.0 part reads
+STATUS bits 7 and 8 as 0.
 
 Resets
 ------
@@ -252,7 +281,8 @@ rising clk edge after P. Then:
 - a BIST start raises BIST.BUSY two edges after the sample edge.
 
 A STATUS write clears the sticky bits whose write-data bits are 1 (RX_ERR,
-TX_ERR, OVERRUN, RX_CLIP0, RX_CLIP1) at the edge after its sample edge, so
+TX_ERR, OVERRUN, RX_CLIP0, RX_CLIP1, OUT_RANGE0, OUT_RANGE1) at the edge
+after its sample edge, so
 a read with the same sample edge still returns them set. A bit set at that
 edge stays set: the set wins over the clear. A bit set at the sample edge or
 earlier is cleared.
@@ -280,8 +310,9 @@ Address   Name       Kind  Reset      Fields
                                       settings
 0x008     SOLVER     RW    8          5:0 N_U, solver updates a branch and block (1 to 8;
                                       larger values are for test and may diverge); settings
-0x00C     VERSION    RO    0x200      7:0 METAL, 15:8 BASE, 31:16 zero; constants of the
-                                      release, answered on the bus side (from release 2.0)
+0x00C     VERSION    RO    see text   7:0 METAL, 15:8 BASE, 31:16 zero; constants of the
+                                      release, answered on the bus side (from release 2.0;
+                                      0x200 at release 2.0, 0x201 at release 2.1)
 0x010     DELAY00    RW    4          9:0 D of path 0 to 0, 4 to 512; settings
 0x014     DELAY10    RW    4          9:0 D of path 1 to 0; settings
 0x018     DELAY01    RW    4          9:0 D of path 0 to 1; settings
@@ -289,7 +320,9 @@ Address   Name       Kind  Reset      Fields
 0x020     STATUS     RW1C  0          0 RX_ERR, 1 TX_ERR, 2 OVERRUN (sticky, write 1 to clear);
                                       3 PENDING (RO, settings waiting for a boundary);
                                       4 BIST_BUSY (RO); 5 RX_CLIP0, 6 RX_CLIP1 (sticky,
-                                      write 1 to clear; from release 1.1)
+                                      write 1 to clear; from release 1.1); 7 OUT_RANGE0,
+                                      8 OUT_RANGE1 (sticky, write 1 to clear; from release
+                                      2.1)
 0x024     BLOCKS     RO    0          15:0 blocks completed, 31:16 branch solves completed
                                       (both wrap)
 0x028     BIST       RW    0          write 0 START; read 0 BUSY, 1 DONE, 2 FAIL,
@@ -334,8 +367,9 @@ Solver overrun                           STATUS.OVERRUN is set, no swap follows 
 Strobe error and block boundary          The restart wins: the block is discarded and its swap skipped.
 rst_n during BIST                        BIST stops, BUSY and DONE clear, and the sweep rewrites the RAMs.
 Sticky status set and a STATUS write     At the edge after the write's sample edge, a set of RX_ERR, TX_ERR,
-that clears it                           OVERRUN, RX_CLIP0 or RX_CLIP1 wins over the clear, and the bit stays
-                                         set. A set at the sample edge or earlier is cleared.
+that clears it                           OVERRUN, RX_CLIP0, RX_CLIP1, OUT_RANGE0 or OUT_RANGE1 wins over the
+                                         clear, and the bit stays set. A set at the sample edge or earlier is
+                                         cleared.
 =======================================  ==================================================================
 
 Memory BIST
