@@ -198,6 +198,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory report-bist" \
 	"$(MAKE) --no-print-directory check-base-layers" \
 	"$(MAKE) --no-print-directory synth-out-range final-out-range" \
+	"$(MAKE) --no-print-directory check-eco-access-selftest" \
 	"$(SIGNOFF) run signoff/ics_top_out_range.toml $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ics_top_out_range" \
 	$(foreach check,flat-timing clock scan-shift xprop,"$(MAKE) --no-print-directory check-$(check) STAGE=final $(OUT_RANGE_CHECK)") \
 	"$(MAKE) --no-print-directory check-floorplan-final $(OUT_RANGE_CHECK)" \

@@ -20,6 +20,16 @@ $(OUT_RANGE_DIR)/gates.rpt: $(OUT_RANGE_DIR)/base_layers.txt $(OUT_RANGE_START) 
 	$(out_range_env) REPORT=$@.new $(PNR_RUN) -log $(OUT_RANGE_DIR)/logs/gates.log flow/eco/pin_access.tcl
 	mv $@.new $@
 
+# See the access check stop on a gate list with four blocked pins
+.PHONY: check-eco-access-selftest
+check-eco-access-selftest: $(OUT_RANGE_DIR)/base_layers.txt
+	@mkdir -p $(OUT_RANGE_DIR)/selftest
+	if $(subst GATES=$(OUT_RANGE_GATES),GATES=eco/out_range/tests/blocked_gates.txt,$(out_range_env)) \
+		REPORT=$(OUT_RANGE_DIR)/selftest/blocked_gates.rpt $(PNR_RUN) -log $(OUT_RANGE_DIR)/selftest/blocked_gates.log \
+		flow/eco/pin_access.tcl; then echo "access self-test: FAIL, the blocked gate list passed" >&2; exit 1; fi
+	grep -q "^4 pins without a free Via1 site" $(OUT_RANGE_DIR)/selftest/blocked_gates.rpt
+	@echo "access self-test: PASS, the check stops on the four blocked pins"
+
 # Connect the spare cells and revision_0 as the gate list says, on the signed-off database
 $(OUT_RANGE_DIR)/edit.stamp: $(OUT_RANGE_DIR)/gates.rpt $(OUT_RANGE_START) FORCE
 	$(call content_stamp,$(OUT_RANGE_GATES) $(OUT_RANGE_START) $(out_range_inputs) flow/eco/connect.tcl,$(PNR_RUN) $(out_range_env))
