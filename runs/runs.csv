@@ -95,3 +95,7 @@ release-9-cc55698,ics_path,cc55698,signoff,0.985,0,0.098,0,0,263990,14036,clean 
 release-9-cc55698,ics_top,cc55698,signoff,0.593,0,0.087,0,0,434023,26752,superseded: the top pins had moved from their release 1.0 places; clean clone; PASS (30 passed); skew 0.541 ns insertion 3.520 ns; 966 spare cells (25786 without); EM 84.6% (106.0% recorded; tool item em-top); IR 1.067% at 1.25x; spare check and self-test pass
 spares-1-t12,ics_top,173a99f,final,0.476,0,0.089,0,0,,26385,top pins held at their release 1.0 places; sign-off timing; skew 0.533 ns insertion 3.643 ns; one spare flop sized up by repair
 spares-1-t13,ics_top,working tree after 173a99f,grt,,,,2,,,,spare flops dont_touch after the tree; the partition changed and the top overflowed at global route; dropped
+eco-out-range-1-t1,ics_top_out_range,0ddb333 (earlier gate list),final,0.458,0,0.102,,0,,26385,range flags from spares; sets as NAND2 of the load net; 93 nets routed (59 touched); load net driver slowed; flow report
+eco-out-range-1-t2,ics_top_out_range,0ddb333 (earlier gate list),final,0.499,0,0.102,,0,,26385,load net through an inverter and buffer; 98 nets routed; four pins without a free Via1 site; flow report
+eco-out-range-1-t3,ics_top_out_range,0ddb333,final,0.489,0,0.102,,0,,26385,range tests of 017 and 019 as OAI21 with NAND2; 61 nets in one pass; sign-off slew 2.89 ns at spare_018_aoi21/A2; flow report
+eco-out-range-1-t4,ics_top_out_range,c6b2696,signoff,0.469,0,0.089,,0,,26385,buffer after 019's OAI21; 72 nets routed; sign-off logic timing layout passed (try-or-4); 0 cells added moved resized; nets_rerouted 69
