@@ -85,13 +85,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/eco/out_range/tests/cases",
-      "+test=converge +cases=build/eco/out_range/tests/cases",
-      "+test=delay_edges +cases=build/eco/out_range/tests/cases",
+      "+test=converge +out_range=levels +cases=build/eco/out_range/tests/cases",
+      "+test=delay_edges +out_range=bist +cases=build/eco/out_range/tests/cases",
       "+test=delay_split +version=bist +cases=build/eco/out_range/tests/cases",
       "+test=strobe_errors +rx_clip=levels +cases=build/eco/out_range/tests/cases",
       "+test=adapt_toggle +version=resets +cases=build/eco/out_range/tests/cases",
-      "+test=quiet_burst +cases=build/eco/out_range/tests/cases",
-      "+test=hold_change +cases=build/eco/out_range/tests/cases",
+      "+test=quiet_burst +out_range=resets +cases=build/eco/out_range/tests/cases",
+      "+test=hold_change +out_range=clear +cases=build/eco/out_range/tests/cases",
       "+test=resets +rx_clip=resets +cases=build/eco/out_range/tests/cases",
       "+test=apb_map +rx_clip=clear +cases=build/eco/out_range/tests/cases",
       "+test=bist +rx_clip=bist +cases=build/eco/out_range/tests/cases",
