@@ -51,6 +51,9 @@ bench-out-range: $(OUT_RANGE_SRC)/patched
 	$(VERILATOR_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ics_top_tb \
 		-f $(OUT_RANGE_SRC)/ics_top_tb.f --Mdir $(OUT_RANGE_BENCH_DIR)/obj -o bench > $(OUT_RANGE_BENCH_DIR)/build.log 2>&1 \
 		|| { tail -n 20 $(OUT_RANGE_BENCH_DIR)/build.log; exit 1; }
+	# Each run's log is named after its plusargs, whose case folder holds slashes, so make those folders first
+	python3 -c 'import json, pathlib, sys; [(pathlib.Path(sys.argv[2]) / ",".join(word.lstrip("+") for word in entry.split())).parent.mkdir(parents=True, exist_ok=True) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+		designs/ics_top_out_range.json $(OUT_RANGE_BENCH_DIR)/runs
 	python3 tb/run_bench.py $(OUT_RANGE_BENCH_DIR)/obj/bench designs/ics_top_out_range.json $(OUT_RANGE_BENCH_DIR)/runs
 
 signoff-ci-out-range: $(OUT_RANGE_SRC)/patched
