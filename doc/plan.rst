@@ -650,3 +650,8 @@ Release 2.0 changed the RTL once, at commit ``45d2b8f``: it takes in the
 receive clip flags of release 1.1 and adds VERSION with its revision cells
 (review finding SPARE-1). The RTL is frozen again at that commit, and fixes
 after release 2.0 are metal-only changes on its databases.
+
+Release 2.1, the first of those, leaves ``rtl/`` and the testbench as they
+are. Its change, the cancelled-output range flags, is a patch to a copy
+(``eco/out_range/``) that is synthesized only to prove the layout against,
+and the layout is made from the spare and revision cells of release 2.0.
