@@ -82,6 +82,13 @@ $(OUT_RANGE_DIR)/final.png: $(OUT_RANGE_DIR)/final.def flow/common/picture.tcl
 	DEF=$< PNG=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(top_lefs)" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD_RUN) flow/common/picture.tcl
 
+# The change keeps every scan connection, so the chains are those of release 2.0; the scan shift check simulates them
+# through the ECO's netlist
+$(OUT_RANGE_DIR)/scan_chains.txt: $(TOP_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: edit-out-range final-out-range
 edit-out-range: $(OUT_RANGE_DIR)/7_1_edit.odb
-final-out-range: $(OUT_RANGE_DIR)/final.odb $(OUT_RANGE_DIR)/final.gds $(OUT_RANGE_DIR)/final.png
+final-out-range: $(OUT_RANGE_DIR)/final.odb $(OUT_RANGE_DIR)/final.gds $(OUT_RANGE_DIR)/final.png \
+	$(OUT_RANGE_DIR)/scan_chains.txt
