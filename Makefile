@@ -223,7 +223,8 @@ signoff: final-path final-top out-range-src
 check-base-layers:
 	cd $(BUILD) && sha256sum --strict --check $(abspath $(BASE_LAYERS))
 
-# Pictures of the routed levels from their GDS, without the supply grid and with the blocks outlined.
+# Pictures of the routed levels from their GDS (the top of TOP_CONFIG), without the supply grid and with the blocks
+# outlined.
 # TopVia2 and TopMetal2 (133, 134) carry only the supply. The grid's Metal5 straps are 2 um wide and its TopMetal1
 # straps 4 um or more, wider than any signal wire (0.4 um and 1.64 um), so the width tells them apart. Every cell's
 # prBoundary (189) and the text layers (63, datatype 25) are hidden too, and the routing layers drawn darker.
@@ -233,8 +234,8 @@ GDS_PICTURE = $(KLAYOUT) -zz -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd hidden="63 1
 	-rd dimmed="10 19 29 30 49 50 66 67 125 126" -r flow/common/gds_picture.py
 
 .PHONY: readme-picture
-readme-picture: $(TOP_DIR)/final.gds $(PATH_DIR)/final.gds
-	$(GDS_PICTURE) -rd gds=$(TOP_DIR)/final.gds -rd width=1000 -rd height=667 -rd out=doc/images/ics_top_final.png
+readme-picture: $(CHECK_TOP_DIR)/final.gds $(PATH_DIR)/final.gds
+	$(GDS_PICTURE) -rd gds=$(CHECK_TOP_DIR)/final.gds -rd width=1000 -rd height=667 -rd out=doc/images/ics_top_final.png
 	$(GDS_PICTURE) -rd gds=$(PATH_DIR)/final.gds -rd width=1000 -rd height=1000 -rd out=doc/images/ics_path_final.png
 	@test -s doc/images/ics_top_final.png && test -s doc/images/ics_path_final.png
 
