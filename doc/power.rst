@@ -317,6 +317,31 @@ recorded reading with its VSS current file missing     FAIL, cannot read the fil
 Results
 -------
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes only metal and via layers of the top, so its supply grid
+and cells are those of release 2.0, and the partition is release 2.0's to the
+bit. Its figures are from ``make signoff`` and ``make reports`` in a clean
+clone (run release-10). The 26 spare gates and two spare flops that it puts
+to use add 0.01 mW: the top draws 132.96 mW with its partitions at the
+workload, against 132.95 mW. Every electromigration and drop figure of the
+top is that of release 2.0 within the last digit given:
+
+=============================  ==============  ==============
+Item                           Release 2.0     Release 2.1
+=============================  ==============  ==============
+power, top with partitions     132.95 mW       132.96 mW
+drop, top VSS                  9.705 mV        9.706 mV
+drop of both levels, 1.25x     1.134%          1.134%
+electromigration, judged       89.6% VSS rail  89.6% VSS rail
+electromigration, recorded     127.2%, 6 over  127.2%, 6 over
+=============================  ==============  ==============
+
+The new gates stand in the middle column, away from the south margin's VSS
+rail that sets the judged worst, and the recorded worst is still the finger
+of the spare multiplexer spare_053_mux2, which the change does not use.
+
 Release 2.0
 ~~~~~~~~~~~
 
