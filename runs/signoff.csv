@@ -26,3 +26,18 @@ ics_top,setup_slack_ns,0.476208
 ics_top,synth_cells,17809
 ics_top,timed_endpoints,22178
 ics_top,wire_length_um,2.40012e+06
+ics_top_out_range,bench_cycles_per_sample,6
+ics_top_out_range,bench_latency_cycles,3
+ics_top_out_range,cell_area_um2,429793
+ics_top_out_range,core_area_um2,3.82762e+06
+ics_top_out_range,die_area_um2,3.86924e+06
+ics_top_out_range,excepted_endpoints,7427
+ics_top_out_range,exceptions,19
+ics_top_out_range,hold_slack_ns,0.088886
+ics_top_out_range,max_delays_ns,27.233
+ics_top_out_range,period_ns,7.233
+ics_top_out_range,power_mw,132.96
+ics_top_out_range,setup_slack_ns,0.469075
+ics_top_out_range,synth_cells,17757
+ics_top_out_range,timed_endpoints,22182
+ics_top_out_range,wire_length_um,2.40875e+06
