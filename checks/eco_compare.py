@@ -57,9 +57,9 @@ def figures(path, names):
     return {name: found[name] for name in names}
 
 
-def table(title, before, after):
+def table(title, start, before, after):
     """Lay out two endpoint lists side by side."""
-    lines = [title, f"  {'release 1.0':<70}  {'ECO':<70}"]
+    lines = [title, f"  {start:<70}  {'ECO':<70}"]
     for index in range(max(len(before), len(after))):
         left = f"{before[index][0]:7.3f}  {before[index][1]}" if index < len(before) else ""
         right = f"{after[index][0]:7.3f}  {after[index][1]}" if index < len(after) else ""
@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--clock-after", required=True)
     parser.add_argument("--signoff-before", required=True, help="report.json of the start database's sign-off")
     parser.add_argument("--signoff-after", required=True, help="report.json of the ECO's sign-off")
+    parser.add_argument("--start-name", required=True, help="the release that the ECO starts from, as the report names it")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -86,8 +87,8 @@ def main():
         insertion_before, skew_before = clock(args.clock_before)
         insertion_after, skew_after = clock(args.clock_after)
         lines = [
-            "ECO against release 1.0, from the sign-off runs and the clock check",
-            f"  {'figure':<34} {'release 1.0':>12} {'ECO':>12}",
+            f"ECO against {args.start_name}, from the sign-off runs and the clock check",
+            f"  {'figure':<34} {args.start_name:>12} {'ECO':>12}",
             f"  {'worst setup slack (ns)':<34} {before['setup_slack_ns']:12.3f} {after['setup_slack_ns']:12.3f}",
             f"  {'worst hold slack (ns)':<34} {before['hold_slack_ns']:12.3f} {after['hold_slack_ns']:12.3f}",
             f"  {'clock insertion (ns)':<34} {insertion_before:12.3f} {insertion_after:12.3f}",
@@ -97,10 +98,10 @@ def main():
             f"{after['cells_resized']}, moved {after['cells_moved']}; nets routed again {after['nets_rerouted']}",
             "",
         ]
-        lines += table("Worst ten setup endpoints, slow corner, flat (ns)",
+        lines += table("Worst ten setup endpoints, slow corner, flat (ns)", args.start_name,
                        endpoints(args.before[0], "setup")[:10], endpoints(args.after[0], "setup")[:10])
         lines.append("")
-        lines += table("Worst ten hold endpoints, fast corner, flat (ns)",
+        lines += table("Worst ten hold endpoints, fast corner, flat (ns)", args.start_name,
                        endpoints(args.before[1], "hold")[:10], endpoints(args.after[1], "hold")[:10])
     except ReportError as error:
         print(f"eco report: FAIL, {error}")

@@ -108,4 +108,4 @@ report-eco:
 		--after $(ECO_REPORT_DIR)/$(TOP_CONFIG).slow.rpt $(ECO_REPORT_DIR)/$(TOP_CONFIG).fast.rpt \
 		--clock-before $(BUILD)/checks/final/clock_tree.rpt --clock-after $(BUILD)/checks/final$(CHECK_SUFFIX)/clock_tree.rpt \
 		--signoff-before $(SIGNOFF_DIR)/ics_top/report.json --signoff-after $(SIGNOFF_DIR)/$(TOP_CONFIG)/report.json \
-		--report $(REPORT_DIR)/eco.rpt
+		--start-name "release 2.0" --report $(REPORT_DIR)/eco.rpt
