@@ -99,3 +99,7 @@ eco-out-range-1-t1,ics_top_out_range,0ddb333 (earlier gate list),final,0.458,0,0
 eco-out-range-1-t2,ics_top_out_range,0ddb333 (earlier gate list),final,0.499,0,0.102,,0,,26385,load net through an inverter and buffer; 98 nets routed; four pins without a free Via1 site; flow report
 eco-out-range-1-t3,ics_top_out_range,0ddb333,final,0.489,0,0.102,,0,,26385,range tests of 017 and 019 as OAI21 with NAND2; 61 nets in one pass; sign-off slew 2.89 ns at spare_018_aoi21/A2; flow report
 eco-out-range-1-t4,ics_top_out_range,c6b2696,signoff,0.469,0,0.089,,0,,26385,buffer after 019's OAI21; 72 nets routed; sign-off logic timing layout passed (try-or-4); 0 cells added moved resized; nets_rerouted 69
+release-10-87e28bb,ics_top_out_range,87e28bb,signoff,0.469,0,0.089,,0,429793,26385,clean clone; SIGNOFF PASS (31 passed); make signoff 2 steps failed: floorplan and scan shift of the ECO top had no chain list; not the release
+release-10,ics_path,a329f0a,signoff,0.985,0,0.098,,0,263990,14036,clean clone; release 2.0 partition to the bit; PASS (29 passed); release bars PASS (30 passed)
+release-10,ics_top,a329f0a,signoff,0.476,0,0.089,,0,429793,26385,clean clone; release 2.0 top to the bit; PASS (30 passed); release bars PASS (31 passed)
+release-10,ics_top_out_range,a329f0a,signoff,0.469,0,0.089,,0,429793,26385,release 2.1 metal-only ECO; make signoff 0 steps failed; PASS (31 passed); release bars PASS (32 passed); 0 cells added removed resized moved; nets_rerouted 69; flat +0.482/+0.006; EM 89.6%; IR 1.134%; 29 spare and revision cells used
