@@ -207,7 +207,7 @@ SPARE-6   minor     One tie driving 24 pins, under dont_touch,      No tie cell 
                     breaks a fanout limit below 24.                                                                 sign-off's electrical checks at both
                                                                                                                     levels.
 SPARE-7   minor     The unused tie of a revision cell can be        Both ties are kept in synthesis and are         Count of revision cells and their
-                    removed by synthesis, so its bit could never    dont_touch in the layout, under revision_.      ties in the netlist, and the spare
+                    removed by synthesis, so its bit could never    dont_touch in the layout (``revision_*``).      ties in the netlist, and the spare
                     change.                                                                                         check's revision item at the GDS.
 SPARE-8   minor     The tie outputs are on Metal1, so a fix in      No change: any ECO that uses a spare changes    None.
                     upper metal alone still needs the Metal1 and    those masks too.
