@@ -71,7 +71,7 @@ signoff ics_top_out_range                 SIGNOFF PASS, 31 passed
 ``make check-base-layers``                PASS, the four release 2.0 files
 kit antenna deck, strict (ECO top)        PASS, 0 markers judged
 kit density deck (ECO top)                PASS, 0 markers judged, 99 minimum-density markers left to the chip's fill
-``.ci/run`` in a clean clone              passed in 12.5 minutes at ``87e28bb``, and at the final records commit (below)
+``.ci/run`` in a clean clone              passed at ``87e28bb`` (12.5 minutes) and ``d2e262c`` (13.5 minutes)
 ========================================  ==============================================================================
 
 Release 2.0 against release 2.1
