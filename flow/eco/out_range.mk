@@ -88,6 +88,17 @@ $(OUT_RANGE_DIR)/scan_chains.txt: $(TOP_DIR)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Picture of the change in the middle column: the new nets in red, the other nets routed again in blue, the cells
+# of the gate list in yellow and the blocks outlined
+OUT_RANGE_PICTURE_CELLS = ^(spare_(005|017|018|019|025|027|032)_|revision_0\.|_17446_$$|u_registers\.acc_rdata\[[78]\])
+.PHONY: eco-picture
+eco-picture: $(OUT_RANGE_DIR)/final.def flow/eco/eco_picture.py
+	$(KLAYOUT) -zz -rd def=$< -rd nets=$(OUT_RANGE_DIR)/7_2_nets.txt -rd new_nets='^out_range_' \
+		-rd blocks='^(ics_path|RM_IHPSG13_[12]P_)' -rd cells='$(OUT_RANGE_PICTURE_CELLS)' \
+		-rd lefs="$(CELL_LEF) $(top_lefs)" -rd area="760 640 1600 1620" -rd width=800 \
+		-rd out=doc/images/ics_top_out_range_eco.png -r flow/eco/eco_picture.py
+	@test -s doc/images/ics_top_out_range_eco.png
+
 .PHONY: edit-out-range final-out-range
 edit-out-range: $(OUT_RANGE_DIR)/7_1_edit.odb
 final-out-range: $(OUT_RANGE_DIR)/final.odb $(OUT_RANGE_DIR)/final.gds $(OUT_RANGE_DIR)/final.png \
