@@ -127,7 +127,8 @@ is ``partition_antenna_56`` at (797.0, 958.2) um, 244.5 um from group 026
 self-test, with spare_000_nand2_0 put to use and not listed, fails the unused
 and used items as it must.
 
-The 27 new nets lie between x = 788.2 and 1,574.4 um, inside the middle
+``doc/images/ics_top_out_range_eco.png`` (``make eco-picture``) draws the
+routed change. The 27 new nets lie between x = 788.2 and 1,574.4 um, inside the middle
 column, so no ECO wire passes the west channel mouth (y 786 to 820 um, west
 of x = 786 um). Of the other nets routed again, four reach the partitions'
 pins at x = 785.8 um, between y = 1,013 and 1,277 um, as they did in release
