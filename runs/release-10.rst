@@ -74,6 +74,14 @@ kit density deck (ECO top)                PASS, 0 markers judged, 99 minimum-den
 ``.ci/run`` in a clean clone              passed at ``87e28bb`` (12.5 minutes) and ``d2e262c`` (13.5 minutes)
 ========================================  ==============================================================================
 
+The ECO sign-off's gate-level simulation passed 24 of 24: every run of the
+patched bench on the synthesized patched RTL and on the ECO's routed
+netlist, each from three random starts and from all ones. The VERSION runs
+(``+version=bist``, ``+version=resets``) read 0x0000_0201 there, and the
+output range runs set both flags (``+out_range=levels``), clear them while an
+out-of-range value is held and after a missing strobe
+(``+out_range=clear``), and clear them by rst_n alone (``+out_range=resets``).
+
 Release 2.0 against release 2.1
 -------------------------------
 
