@@ -71,7 +71,7 @@ signoff ics_top_out_range                 SIGNOFF PASS, 31 passed
 ``make check-base-layers``                PASS, the four release 2.0 files
 kit antenna deck, strict (ECO top)        PASS, 0 markers judged
 kit density deck (ECO top)                PASS, 0 markers judged, 99 minimum-density markers left to the chip's fill
-``.ci/run`` in a clean clone              passed at ``87e28bb`` (12.5 minutes) and ``d2e262c`` (13.5 minutes)
+``.ci/run`` in a clean clone              passed at ``87e28bb`` (12.5 min), ``d2e262c`` (13.5) and ``dfcca5a`` (13.6)
 ========================================  ==============================================================================
 
 The ECO sign-off's gate-level simulation passed 24 of 24: every run of the
