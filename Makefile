@@ -12,22 +12,17 @@ RTL_DIR ?= rtl
 PATH_DIR := $(BUILD)/ics_path
 TOP_DIR := $(BUILD)/ics_top
 BASE_LAYERS ?= runs/release-9/base-layers.sha256
-OUT_RANGE_DIR := $(BUILD)/ics_top_out_range
-OUT_RANGE_SRC := $(BUILD)/eco/out_range
 
-# The top that the project's checks and reports read, with its folder, RTL, design description and bench list: the
-# release 2.0 top (ics_top), or the metal-only ECO of release 2.1 on it (ics_top_out_range)
+# The release's RTL and bench, patched copies of the locked ones
+include changes/release.mk
+
+# The top that the project's checks and reports read, with its folder, RTL, design description and bench list
 TOP_CONFIG ?= ics_top
 top_dir_ics_top = $(TOP_DIR)
-top_dir_ics_top_out_range = $(OUT_RANGE_DIR)
-top_rtl_ics_top = $(RTL_DIR)
-top_rtl_ics_top_out_range = $(OUT_RANGE_SRC)/rtl
+top_rtl_ics_top = $(SRC_RTL_DIR)
 top_design_ics_top = designs/ics_top.json
-top_design_ics_top_out_range = designs/ics_top_out_range.json
-top_bench_list_ics_top = tb/ics_top_tb.f
-top_bench_list_ics_top_out_range = $(OUT_RANGE_SRC)/ics_top_tb.f
+top_bench_list_ics_top = $(SRC)/ics_top_tb.f
 top_suffix_ics_top =
-top_suffix_ics_top_out_range = -out-range
 CHECK_TOP_DIR = $(top_dir_$(TOP_CONFIG))
 CHECK_TOP_RTL = $(top_rtl_$(TOP_CONFIG))
 CHECK_SUFFIX = $(top_suffix_$(TOP_CONFIG))
@@ -56,7 +51,10 @@ rtl_closure = $(if $1,$(call rtl_closure,$(filter-out $2 $1,$(sort $(foreach mod
 rtl_files = $(addprefix $(RTL_DIR)/,$(addsuffix .v,$(call rtl_closure,$(filter $(RTL_MODULES),$1),,$2)))
 
 PATH_RTL = $(call rtl_files,ics_path)
-TOP_RTL = $(call rtl_files,ics_top,ics_path)
+
+# The top's modules from the release copy, with those that its patches add
+TOP_RTL = $(addprefix $(SRC_RTL_DIR)/,$(sort $(notdir $(call rtl_files,ics_top,ics_path) $(SRC_NEW_RTL))))
+TOP_RTL_HEADERS = $(addprefix $(SRC_RTL_DIR)/,$(notdir $(RTL_HEADERS)))
 
 # Rewrite a stamp only when its inputs or the command change, so that a stage follows content, not dates
 define content_stamp
@@ -73,7 +71,7 @@ synth: synth-path synth-top
 
 help:
 	@echo "make synth-path    synthesize ics_path into $(PATH_DIR)"
-	@echo "make synth-top     synthesize ics_top, with ics_path as a hardened block, into $(TOP_DIR)"
+	@echo "make synth-top     synthesize the release's ics_top, with ics_path as a hardened block, into $(TOP_DIR)"
 	@echo "make equiv-path  prove the ics_path netlist equal to its RTL"
 	@echo "THREADS=$(THREADS) caps every tool run"
 
@@ -91,12 +89,12 @@ $(PATH_NETLIST): $(PATH_DIR)/synth.stamp
 # Synthesize the top, with the partition as a hardened block
 synth-top: $(TOP_NETLIST)
 
-$(TOP_DIR)/synth.stamp: FORCE
-	$(call content_stamp,$(TOP_RTL) $(RTL_HEADERS) $(TOP_SDC) $(TOP_SDC_READS) tools/synth.tcl $(wildcard $(PATH_VIEW_LIB)),$(SYNTH_RUN) $(TOP_RTL))
+$(TOP_DIR)/synth.stamp: $(SRC)/patched FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_RTL_HEADERS) $(TOP_SDC) $(TOP_SDC_READS) tools/synth.tcl $(wildcard $(PATH_VIEW_LIB)),$(SYNTH_RUN) $(TOP_RTL))
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.stamp
 	@printf '%s\n' $(TOP_RTL) > $(TOP_DIR)/rtl.f
-	$(SYNTH_RUN) design=ics_top out=$(TOP_DIR) files=$(TOP_DIR)/rtl.f include=$(RTL_DIR) sdc=$(TOP_SDC) box=ics_path box_lib=$(PATH_VIEW_LIB) 2>&1 | tee $(TOP_DIR)/synth.log
+	$(SYNTH_RUN) design=ics_top out=$(TOP_DIR) files=$(TOP_DIR)/rtl.f include=$(SRC_RTL_DIR) sdc=$(TOP_SDC) box=ics_path box_lib=$(PATH_VIEW_LIB) 2>&1 | tee $(TOP_DIR)/synth.log
 	@cat $(TOP_DIR)/synth.counts.txt
 
 # Prove the partition netlist equal to its RTL
@@ -118,8 +116,6 @@ include checks/em.mk
 include checks/decks.mk
 include checks/reports.mk
 include checks/spares.mk
-include eco/out_range/out_range.mk
-include flow/eco/out_range.mk
 
 # Prove the placed, scan-stitched partition equal to its RTL
 equiv-path-place: $(PATH_DIR)/equiv-place/passed
@@ -139,11 +135,14 @@ model-check:
 # every run of the top's sign-off
 BENCH_DIR := $(BUILD)/bench
 .PHONY: bench-monitors
-bench-monitors:
+bench-monitors: $(SRC)/patched
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ics_top_tb \
-		-f tb/ics_top_tb.f --Mdir $(BENCH_DIR)/obj -o bench > $(BENCH_DIR)/build.log 2>&1 \
+		-f $(SRC)/ics_top_tb.f --Mdir $(BENCH_DIR)/obj -o bench > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+	# Each run's log is named after its plusargs, whose case folder holds slashes, so make those folders first
+	python3 -c 'import json, pathlib, sys; [(pathlib.Path(sys.argv[2]) / ",".join(word.lstrip("+") for word in entry.split())).parent.mkdir(parents=True, exist_ok=True) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+		designs/ics_top.json $(BENCH_DIR)/runs
 	python3 tb/run_bench.py $(BENCH_DIR)/obj/bench designs/ics_top.json $(BENCH_DIR)/runs
 
 # The partition's own bench, on every run of the partition's sign-off
@@ -159,7 +158,7 @@ bench-path:
 # Sign-off groups that CI runs on each level
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants,coverage
 .PHONY: signoff-ci-top signoff-ci-path signoff-early-path signoff-early-top
-signoff-ci-top:
+signoff-ci-top: $(SRC)/patched
 	$(SIGNOFF) run signoff/ics_top.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff/ci-top
 
 signoff-ci-path:
@@ -171,15 +170,14 @@ signoff-early-path: $(PATH_DIR)/3_place.def
 signoff-early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/ics_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/early-top
 
-# Continuous integration: bench of both levels and of the release 2.1 copy, placement of both levels with their
-# spares, equivalence, early sign-off, the floorplan check and the spare check's cases
+# Continuous integration: bench of both levels, placement of both levels with their spares, equivalence, early
+# sign-off, the floorplan check, the spare check's cases and the reset crossing check
 .PHONY: ci
-ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path signoff-ci-out-range place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases
+ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases check-reset-crossings-selftest check-reset-crossings-synth
 	@echo "ci: all checks passed"
 
-# Whole sign-off: both levels of release 2.0 to GDS, the sign-off command on each and the project's own checks; then
-# the release 2.1 ECO on the release 2.0 top, once its base layers match the release 2.0 record, with its sign-off and
-# the project's checks on its database. Every step runs even when one before it fails, and the target fails if any did.
+# Whole sign-off: both levels to GDS, the partition held to its release 2.0 base layers, the sign-off command on each
+# level and the project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_JOBS ?= -j $(THREADS)
 SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/ics_path.toml $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ics_path" \
@@ -196,32 +194,28 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory check-em LEVEL=ics_top" \
 	"$(MAKE) --no-print-directory report-ir" \
 	"$(MAKE) --no-print-directory report-bist" \
-	"$(MAKE) --no-print-directory check-base-layers" \
-	"$(MAKE) --no-print-directory synth-out-range final-out-range" \
-	"$(MAKE) --no-print-directory check-eco-access-selftest" \
-	"$(SIGNOFF) run signoff/ics_top_out_range.toml $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ics_top_out_range" \
-	$(foreach check,flat-timing clock scan-shift xprop,"$(MAKE) --no-print-directory check-$(check) STAGE=final $(OUT_RANGE_CHECK)") \
-	"$(MAKE) --no-print-directory check-floorplan-final $(OUT_RANGE_CHECK)" \
-	"$(MAKE) --no-print-directory check-spares-eco $(OUT_RANGE_CHECK)" \
-	"$(MAKE) --no-print-directory check-spares-eco-selftest $(OUT_RANGE_CHECK)" \
-	"$(MAKE) --no-print-directory check-em LEVEL=ics_top $(OUT_RANGE_CHECK)" \
-	"$(MAKE) --no-print-directory report-ir $(OUT_RANGE_CHECK)" \
-	"$(MAKE) --no-print-directory report-bist $(OUT_RANGE_CHECK)"
-OUT_RANGE_CHECK = TOP_CONFIG=ics_top_out_range
+	"$(MAKE) --no-print-directory check-reset-crossings" \
+	"$(MAKE) --no-print-directory check-reset-crossings-selftest" \
+	"$(MAKE) --no-print-directory check-partition-base"
 
 .PHONY: signoff
-signoff: final-path final-top out-range-src
+signoff: final-path final-top release-src
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		if ! eval "$$step"; then echo "signoff: FAILED $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
-# Prove that the build holds the base layers of release 2.0, as a metal-only ECO must before it starts: the final
-# GDS and DEF of both levels against the checksums of the release record
-.PHONY: check-base-layers
+# Prove that the build holds the base layers of release 2.0 where a release keeps them: the final GDS and DEF of both
+# levels (for a metal-only change on release 2.0), or of the partition alone (for a new top on it), against the
+# checksums of the release 2.0 record
+.PHONY: check-base-layers check-partition-base
 check-base-layers:
 	cd $(BUILD) && sha256sum --strict --check $(abspath $(BASE_LAYERS))
+
+check-partition-base:
+	grep -c '  ics_path/' $(BASE_LAYERS) | grep -qx 2
+	cd $(BUILD) && grep '  ics_path/' $(abspath $(BASE_LAYERS)) | sha256sum --strict --check -
 
 # Pictures of the routed levels from their GDS (the top of TOP_CONFIG), without the supply grid and with the blocks
 # outlined.

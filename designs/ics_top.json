@@ -1,49 +1,50 @@
 {
   "top": "ics_top",
   "files": [
-    "rtl/ics_apb_access_bus.v",
-    "rtl/ics_apb_access_sample.v",
-    "rtl/ics_apb_bridge.v",
-    "rtl/ics_apb_settings_bus.v",
-    "rtl/ics_apb_settings_sample.v",
-    "rtl/ics_apb_slave.v",
-    "rtl/ics_bist_control.v",
-    "rtl/ics_bist_march.v",
-    "rtl/ics_clock_gate.v",
-    "rtl/ics_coef_loader.v",
-    "rtl/ics_crossbar.v",
-    "rtl/ics_frame_control.v",
-    "rtl/ics_init_sweep.v",
-    "rtl/ics_path.v",
-    "rtl/ics_path_bist.v",
-    "rtl/ics_path_cmul.v",
-    "rtl/ics_path_coef.v",
-    "rtl/ics_path_correlator.v",
-    "rtl/ics_path_csa.v",
-    "rtl/ics_path_delay.v",
-    "rtl/ics_path_filter.v",
-    "rtl/ics_path_frame.v",
-    "rtl/ics_receive_pipe.v",
-    "rtl/ics_ref_correlator.v",
-    "rtl/ics_reset_sync.v",
-    "rtl/ics_revision_cell.v",
-    "rtl/ics_sample_registers.v",
-    "rtl/ics_solve_control.v",
-    "rtl/ics_solver.v",
-    "rtl/ics_solver_collect.v",
-    "rtl/ics_solver_diagonal.v",
-    "rtl/ics_solver_leader.v",
-    "rtl/ics_solver_update.v",
-    "rtl/ics_solver_writeback.v",
-    "rtl/ics_sram_256x32_2p.v",
-    "rtl/ics_sram_256x48.v",
-    "rtl/ics_sram_64x64.v",
-    "rtl/ics_sync.v",
-    "rtl/ics_top.v",
-    "rtl/ics_transmit_pipe.v"
+    "build/src/rtl/ics_apb_access_bus.v",
+    "build/src/rtl/ics_apb_access_sample.v",
+    "build/src/rtl/ics_apb_bridge.v",
+    "build/src/rtl/ics_apb_settings_bus.v",
+    "build/src/rtl/ics_apb_settings_sample.v",
+    "build/src/rtl/ics_apb_slave.v",
+    "build/src/rtl/ics_bist_control.v",
+    "build/src/rtl/ics_bist_march.v",
+    "build/src/rtl/ics_clock_gate.v",
+    "build/src/rtl/ics_coef_loader.v",
+    "build/src/rtl/ics_crossbar.v",
+    "build/src/rtl/ics_frame_control.v",
+    "build/src/rtl/ics_init_sweep.v",
+    "build/src/rtl/ics_path.v",
+    "build/src/rtl/ics_path_bist.v",
+    "build/src/rtl/ics_path_cmul.v",
+    "build/src/rtl/ics_path_coef.v",
+    "build/src/rtl/ics_path_correlator.v",
+    "build/src/rtl/ics_path_csa.v",
+    "build/src/rtl/ics_path_delay.v",
+    "build/src/rtl/ics_path_filter.v",
+    "build/src/rtl/ics_path_frame.v",
+    "build/src/rtl/ics_receive_pipe.v",
+    "build/src/rtl/ics_ref_correlator.v",
+    "build/src/rtl/ics_reset_sync.v",
+    "build/src/rtl/ics_reset_view.v",
+    "build/src/rtl/ics_revision_cell.v",
+    "build/src/rtl/ics_sample_registers.v",
+    "build/src/rtl/ics_solve_control.v",
+    "build/src/rtl/ics_solver.v",
+    "build/src/rtl/ics_solver_collect.v",
+    "build/src/rtl/ics_solver_diagonal.v",
+    "build/src/rtl/ics_solver_leader.v",
+    "build/src/rtl/ics_solver_update.v",
+    "build/src/rtl/ics_solver_writeback.v",
+    "build/src/rtl/ics_sram_256x32_2p.v",
+    "build/src/rtl/ics_sram_256x48.v",
+    "build/src/rtl/ics_sram_64x64.v",
+    "build/src/rtl/ics_sync.v",
+    "build/src/rtl/ics_top.v",
+    "build/src/rtl/ics_transmit_pipe.v"
   ],
   "inc": [
-    "rtl"
+    "build/src/rtl"
   ],
   "clocks": [
     {
@@ -72,30 +73,30 @@
   "bench": {
     "top": "ics_top_tb",
     "files": [
-      "tb/monitors/ics_monitor_pkg.sv",
-      "tb/monitors/ics_apb_response_monitor.sv",
-      "tb/ics_top_tb.sv"
+      "build/src/tb/monitors/ics_monitor_pkg.sv",
+      "build/src/tb/monitors/ics_apb_response_monitor.sv",
+      "build/src/tb/ics_top_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "build/src/rtl"
     ],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=converge",
-      "+test=delay_edges",
-      "+test=delay_split +version=bist",
-      "+test=strobe_errors +rx_clip=levels",
-      "+test=adapt_toggle +version=resets",
-      "+test=quiet_burst",
-      "+test=hold_change",
-      "+test=resets +rx_clip=resets",
-      "+test=apb_map +rx_clip=clear",
-      "+test=bist +rx_clip=bist",
-      "+test=bist_fault +stuck_sram=u_path_00"
+      "+test=workload +cases=build/src/tests/cases",
+      "+test=converge +out_range=levels +cases=build/src/tests/cases",
+      "+test=delay_edges +out_range=bist +cases=build/src/tests/cases",
+      "+test=delay_split +version=bist +cases=build/src/tests/cases",
+      "+test=strobe_errors +rx_clip=levels +cases=build/src/tests/cases",
+      "+test=adapt_toggle +version=resets +cases=build/src/tests/cases",
+      "+test=quiet_burst +out_range=resets +cases=build/src/tests/cases",
+      "+test=hold_change +out_range=clear +cases=build/src/tests/cases",
+      "+test=resets +rx_clip=resets +cases=build/src/tests/cases",
+      "+test=apb_map +rx_clip=clear +cases=build/src/tests/cases",
+      "+test=bist +rx_clip=bist +cases=build/src/tests/cases",
+      "+test=bist_fault +stuck_sram=u_path_00 +cases=build/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -196,9 +196,10 @@ Version
 -------
 
 From release 2.0, VERSION (0x00C) tells software which release it runs on.
-BASE is the release of the base layers, 2, and METAL counts the metal-only
-releases made on them, 0 at release 2.0 and 1 at release 2.1, so release 2.0
-reads 0x0000_0200 and release 2.1 reads 0x0000_0201.
+BASE is the release of the base layers, 2 at releases 2.0 and 2.1 and 3 at
+release 3.0, and METAL counts the metal-only releases made on them, 0 at
+releases 2.0 and 3.0 and 1 at release 2.1. Release 2.0 reads 0x0000_0200,
+release 2.1 0x0000_0201 and release 3.0 0x0000_0300.
 Each METAL bit is wired to one of the two tie cells of its own revision
 cell, so a metal-only release changes METAL together with its fix.
 
@@ -216,7 +217,9 @@ release 1.x, and a BASE of 2 or more release 2.0 or later. Release 1.1 cannot
 be told from release 1.0 by any register, and a release 1.0 part reads
 STATUS bits 5 and 6 as 0. ID keeps its release 1.x value and timing. METAL
 tells release 2.1 (1) from release 2.0 (0), and a release 2.0 part reads
-STATUS bits 7 and 8 as 0.
+STATUS bits 7 and 8 as 0. A BASE of 3 tells release 3.0, whose bus side
+takes each reset as section Resets states; releases 2.0 and 2.1 answer a
+waiting access at the first rising pclk edge at which rst_n is low.
 
 Resets
 ------
@@ -228,21 +231,54 @@ rst_n alone    Clears the datapath, the solver, the block counter, the coefficie
                status and every setting in both clock domains (the defaults below). While
                rst_n is low and during the initialization sweep after it, out* are zero,
                out_strobe is 0, both input strobes are ignored and every APB access but
-               a VERSION read ends with PSLVERR. The sweep ends at most 270 clk cycles after rst_n rises; the
-               first strobes accepted after it start block 0. The bus side answers at the
-               first rising pclk edge at which rst_n is low: an access still waiting then
-               ends at that edge with PSLVERR, and an access whose setup phase is sampled
-               while rst_n is low ends with PSLVERR without wait states.
+               a VERSION read ends with PSLVERR, from the third rising pclk edge at which
+               rst_n is low as stated below. The sweep ends at most 270 clk cycles after
+               rst_n rises; the first strobes accepted after it start block 0.
 presetn alone  Resets the APB slave. No setting, coefficient or status bit changes, and
                the canceller runs on without a break in out*. While presetn is low
-               apb_pready and apb_pslverr are 0 and no access is taken. A write cut by
-               presetn takes full effect if its request had crossed, and none otherwise,
-               and which is free. The first access after presetn rises is served
-               normally, with wait states until the handshake is idle.
+               apb_pready and apb_pslverr are 0 and apb_prdata is zero, and from the third
+               rising pclk edge at which presetn is low no access is taken, as stated
+               below. A write cut by presetn takes full effect if its request had
+               crossed, and none otherwise, and which is free. The first access after
+               presetn rises is served normally, with wait states until the slave has
+               seen presetn rise and the handshakes are idle.
 =============  ===============================================================================
 
 Both resets assert asynchronously. A reset may come in mid-traffic, and the
 other domain carries on as stated.
+
+The bus side takes each reset at pclk edges, through two-flop synchronizers.
+An access ends at the rising pclk edge at which apb_pready is
+sampled high.
+
+rst_n alone: let X1 be the first rising pclk edge at which rst_n is low. The
+bus side's handshakes and its view of the sample side's readiness clear
+after X2.
+
+- An access that the slave takes at X1 or X2 (its setup phase sampled there
+  with no other access in progress) is served as before rst_n. A read of ID, VERSION or a settings register ends OKAY with the
+  register's value, an access refused on the bus side (section APB) ends with
+  PSLVERR without wait states, and any other access ends with PSLVERR at X4
+  and changes nothing.
+- An access still waiting at X1 ends at X4 at the latest. If the sample side
+  had answered it before rst_n fell and the answer reached the bus side, it
+  ends with that answer, a read with its data; otherwise it ends with PSLVERR.
+- An access whose setup phase is sampled at X3 or later, while rst_n is low
+  or until the bus side has seen the sweep after it end (section Access
+  timing), ends with PSLVERR without wait states, a VERSION read aside.
+
+presetn alone: let Y1 be the first rising pclk edge at which presetn is low.
+apb_pready, apb_pslverr and apb_prdata clear at once, and the slave's state
+clears after Y2. Up to then an access in progress, or one whose setup phase
+is sampled at Y1 or Y2, goes on with no answer at the ports, and takes full
+effect or none as stated in the table. From Y3 until the slave has seen
+presetn rise, no access is taken. The slave sees presetn rise two rising
+pclk edges after apb_pready and apb_pslverr can rise again, and takes no
+access in those two cycles.
+
+In silicon each synchronizer can take one pclk edge more, so each of X2, X3,
+X4, Y2 and Y3 above can come one edge later. The testbench places accesses
+to the edge as stated.
 
 APB
 ---
@@ -263,7 +299,8 @@ block boundary.
 An access ends with PSLVERR, and changes nothing, when it addresses no
 register, writes a read-only register, writes a DELAY register with a value
 outside 4 to 512, happens while rst_n or the initialization sweep is active
-(a VERSION read aside), or is refused during BIST as stated below.
+(a VERSION read aside; section Resets gives the first edges after rst_n
+falls), or is refused during BIST as stated below.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -312,7 +349,8 @@ Address   Name       Kind  Reset      Fields
                                       larger values are for test and may diverge); settings
 0x00C     VERSION    RO    see text   7:0 METAL, 15:8 BASE, 31:16 zero; constants of the
                                       release, answered on the bus side (from release 2.0;
-                                      0x200 at release 2.0, 0x201 at release 2.1)
+                                      0x200 at release 2.0, 0x201 at release 2.1, 0x300
+                                      at release 3.0)
 0x010     DELAY00    RW    4          9:0 D of path 0 to 0, 4 to 512; settings
 0x014     DELAY10    RW    4          9:0 D of path 1 to 0; settings
 0x018     DELAY01    RW    4          9:0 D of path 0 to 1; settings

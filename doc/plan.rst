@@ -62,17 +62,33 @@ In mode func, scan_en and test_mode are 0. In mode shift both are 1, and the
 two clock ports carry the 25 MHz tester clock, still named clk and pclk.
 Chains never mix clock domains, so no lockup latches are needed.
 
-rst_n is the main reset and presetn resets the APB slave only. The two
-handshakes that cross to the sample domain, bus side included, are reset by
-rst_n alone, so a presetn edge can never cut a request that the sample side
-has already taken, and bus copies always match what the sample side holds.
-This is stricter than resetting the bus side of the handshake with presetn,
-which the architecture first planned. Both
-assert asynchronously and are released through two-flop synchronizers in
-their own domain (rst_n into clk and into pclk, presetn into pclk). The
-synchronized sample reset drives the rst_n input of every partition. In
-test_mode the internal resets come straight from the pins. What each reset
-alone does is stated in the interface specification, section Resets.
+rst_n is the main reset and presetn resets the APB slave only. Both assert
+asynchronously and are released through two-flop synchronizers in their own
+domain (rst_n into clk and into pclk, presetn into pclk). The two handshakes
+that cross to the sample domain, bus side included, are reset by rst_n alone,
+so a presetn edge can never cut a request that the sample side has already
+taken. This is stricter than resetting the bus side of the handshake with
+presetn, which the architecture first planned.
+
+On the bus side each synchronized reset passes a second two-flop synchronizer
+on pclk, without a reset of its own, into a view that asserts and releases at
+pclk edges (ics_reset_view): u_bus_main_view of rst_n and u_bus_view of
+presetn. The handshakes' bus sides and the slave's readiness flag run on the
+view of rst_n, and the slave's state on the view of presetn; only the APB
+output registers take presetn itself, and no register reads them. So no
+register of one reset takes, through logic, a signal that the other reset
+clears asynchronously, and the reset crossing check (``make
+check-reset-crossings``) shows it on the netlists. The sample side's answers
+to the bus side (the access result and the settings refusal) have no reset,
+so that an answer that the bus side has seen acknowledged still holds after
+rst_n has cleared the sample side, two pclk edges before the bus side. Once a
+settings write has ended, and from the fourth rising pclk edge after rst_n
+falls, the bus copies match what the sample side holds.
+
+The synchronized sample reset drives the rst_n input of every partition. In
+test_mode the internal resets and both views come straight from the pins.
+What each reset alone does is stated in the interface specification, section
+Resets.
 
 Number formats
 --------------
@@ -655,3 +671,10 @@ Release 2.1, the first of those, leaves ``rtl/`` and the testbench as they
 are. Its change, the cancelled-output range flags, is a patch to a copy
 (``eco/out_range/``) that is synthesized only to prove the layout against,
 and the layout is made from the spare and revision cells of release 2.0.
+
+Release 3.0 keeps ``rtl/`` and the testbench too. Its RTL and bench are a
+copy with the patches of release 2.1 and of the reset views
+(``changes/reset_views/``) applied in that order. The views need four new
+registers on pclk, and the release 2.1 top has two spare flops on pclk, so
+release 3.0 is a new layout of the top on the release 2.0 partition, and
+its VERSION.BASE is 3.

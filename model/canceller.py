@@ -49,6 +49,7 @@ class Release:
 RELEASES = {
     "2.0": Release(version=0x0000_0200, out_range=False),
     "2.1": Release(version=0x0000_0201, out_range=True),
+    "3.0": Release(version=0x0000_0300, out_range=True),
 }
 RELEASE_DEFAULT = "2.0"
 

@@ -249,6 +249,35 @@ def check_cases_2_1():
         assert changes["VERSION"] and changes["mask"] and changes["flags set"], f"too few changes: {changes}"
 
 
+def check_cases_3_0():
+    # Generated at release 3.0, only VERSION reads differ from the release 2.1 cases
+    with tempfile.TemporaryDirectory() as scratch:
+        before_folder = Path(scratch) / "2.1"
+        after_folder = Path(scratch) / "3.0"
+        generate("2.1", before_folder)
+        generate("3.0", after_folder)
+        files = case_files(before_folder)
+        assert case_files(after_folder) == files, "the release 3.0 case files differ from the release 2.1 list"
+        versions = 0
+        for name in files:
+            old = (before_folder / name).read_text().splitlines()
+            new = (after_folder / name).read_text().splitlines()
+            assert len(old) == len(new), f"{name}: length differs"
+            for number, (before, after) in enumerate(zip(old, new), 1):
+                if before == after:
+                    continue
+                where = f"{name} line {number}"
+                assert name.name == "events.mem" and number > 1, f"{where}: {before} against {after}"
+                cycle, kind, address, data = event_fields(before)
+                fields = event_fields(after)
+                assert fields[:3] == (cycle, kind, address) and kind == 3 and address == VERSION, \
+                    f"{where}: {before} against {after}"
+                assert (data, fields[3]) == (0x0000_0201, 0x0000_0300), f"{where}: VERSION {fields[3]:#x}"
+                versions += 1
+        print(f"  changed: {versions} VERSION reads", flush=True)
+        assert versions, "no VERSION read changed"
+
+
 CHECKS = [
     ("filter rounding and saturation", check_filter_rounding),
     ("lag-word renormalization", check_lag_words),
@@ -260,6 +289,7 @@ CHECKS = [
     ("range flags in STATUS", check_range_registers),
     ("release 2.0 cases", check_cases_2_0),
     ("release 2.1 cases", check_cases_2_1),
+    ("release 3.0 cases", check_cases_3_0),
 ]
 
 COMMITTED = Path(__file__).resolve().parent.parent / "tests" / "cases"
