@@ -38,7 +38,9 @@ Member                 Layer      Width     Placement and joins
 taps                   TopMetal2  20 um     five a rail along the north edge, VDD and
                                             VSS in turn at a tenth of the die width
 bus                    TopMetal2  16 um     one a rail just inside the north
-                                            partitions, VDD nearer the edge
+                                            partitions, VDD nearer the edge, the
+                                            VDD bus cut 50 um wide where each VSS
+                                            tap passes it (15 um either side)
 crossing straps        TopMetal2  20 um     67.2 um pitch a rail across the whole die,
                                             into the bus, onto every TopMetal1 below
 middle-column straps   TopMetal1  4.8 um    24 a rail at 33.6 um pitch
@@ -49,6 +51,16 @@ rails and stacks       Metal1,    0.44 um,  as in the partition, in the top's ow
                        vias       2 cuts
 SRAM straps            Metal5     2.0 um    10 um pitch across each SRAM
 =====================  =========  ========  ============================================
+
+Each VSS tap passes through the VDD bus to reach its own, so the VDD bus is
+cut there, with no TopVia2 under the gap. The gap is set on its own
+(``supply_tap_clearance`` in ``flow/ics_top/settings.tcl``) at 15 um either
+side of the 20 um tap, 50 um in all, so the five gaps take 250 um of the
+VDD bus. The drop and electromigration results below were measured with
+that gap at every release, so it is kept as built. A narrower gap would give
+the VDD bus more TopVia2 landings, and needs new drop and electromigration
+runs. The clock trunk's root buffers have an offset of their own
+(``clock_root_offset``), which does not move the bus.
 
 The middle column and the margins give 129.6 um of TopMetal1 a rail, against
 the 120 um that the plan derived for the top's share of the drop at its first

@@ -184,7 +184,7 @@ foreach side {west east} {
 # buffer, whose output the trunk's wide wire then reaches without narrowing.
 set tap_nets {}
 set row_height [$buffer_master getHeight]
-set tap_offset [expr {$tap_clearance * $dbu}]
+set tap_offset [expr {$clock_root_offset * $dbu}]
 foreach {tap pins rows} [list sram $sram_pins -3 gate $gate_pins 0 register $register_pins 3] {
     set names [lmap iterm $pins {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     set root [$block findInst [get_full_name [insert_buffer -buffer_cell $root_buffer -load_pins [get_pins $names] \

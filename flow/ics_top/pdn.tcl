@@ -106,7 +106,7 @@ for {set index 0} {$index < 2 * $tap_count} {incr index} {
 
 # Cut the VDD bus where a VSS tap passes through it to the VSS bus, with its vias there
 set vdd [$block findNet VDD]
-set clearance [expr {round($tap_clearance * $dbu)}]
+set clearance [expr {round($supply_tap_clearance * $dbu)}]
 foreach {net_name left right} $taps {
     if {$net_name ne "VSS"} {
         continue

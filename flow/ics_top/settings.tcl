@@ -65,7 +65,10 @@ set bus_width 16.0
 set bus_spacing 4.0
 set tap_count 5
 set tap_width 20.0
-set tap_clearance 4.0
+
+# Cut the VDD bus 15 um either side of each VSS tap, a gap of 50 um. Drop and electromigration are signed off on
+# this gap, and its TopMetal2 edges stand far beyond the spacing rule.
+set supply_tap_clearance 15.0
 
 # Scan
 set scan_flop sg13g2_sdfrbpq_1
@@ -122,7 +125,9 @@ set trunk_step 500.0
 set trunk_rule clock_trunk
 set arm_inset 2.0
 set arm_tolerance 4.0
-set tap_clearance 15.0
+
+# Stand the tree's root buffers this far east of the trunk's centre buffer, clear of its output wire
+set clock_root_offset 15.0
 set pad_rows 3
 
 # Clock balance
