@@ -83,3 +83,39 @@ check-xprop:
 	$(check_stage)
 	python3 checks/xprop.py --rtl $(CHECK_TOP_RTL) --top-netlist $(sim_top_netlist) --partition-netlist $(sim_path_netlist) \
 		--simulator "$(SIM_RUN)" --work $(CHECK_DIR)/xprop --timeout $(CHECK_TIMEOUT)
+
+# Reset crossings of the top's gate netlist, between rst_n and presetn
+RESET_CROSSINGS_NETLIST ?= $(CHECK_TOP_DIR)/final.v
+RESET_CROSSINGS_DIR = $(BUILD)/checks/reset_crossings
+RESET_CROSSINGS_OPTIONAL ?=
+RESET_CROSSINGS_TESTS = checks/tests/reset_crossings
+reset_crossings_check = python3 checks/reset_crossings.py --reset-port rst_n --reset-port presetn \
+	--hold test_mode=0 --hold scan_en=0 --timeout $(CHECK_TIMEOUT)
+reset_crossings_selftest = $(reset_crossings_check) --liberty $(CELL_SLOW_LIB) --allow $(RESET_CROSSINGS_TESTS)/allow.txt
+
+.PHONY: check-reset-crossings check-reset-crossings-synth check-reset-crossings-selftest
+
+# Classify every register by its reset, then follow each data input back to registers of the other reset
+check-reset-crossings:
+	$(reset_crossings_check) --netlist $(RESET_CROSSINGS_NETLIST) $(foreach lib,$(top_libs),--liberty $(lib)) \
+		--block-reset ics_path:rst_n --block-scan ics_path:scan_in --allow checks/reset_crossings.txt \
+		$(foreach pattern,$(RESET_CROSSINGS_OPTIONAL),--optional $(pattern)) \
+		--report $(RESET_CROSSINGS_DIR)/ics_top$(CHECK_SUFFIX).$(basename $(notdir $(RESET_CROSSINGS_NETLIST))).rpt
+
+# The same on the synthesized top, which CI builds
+check-reset-crossings-synth: $(TOP_NETLIST)
+	$(MAKE) --no-print-directory check-reset-crossings RESET_CROSSINGS_NETLIST=$(TOP_NETLIST)
+
+# Fail on a flag of rst_n read into presetn registers, and pass once a view of rst_n clears the flag
+check-reset-crossings-selftest:
+	@mkdir -p $(RESET_CROSSINGS_DIR)/selftest
+	if $(reset_crossings_selftest) --netlist $(RESET_CROSSINGS_TESTS)/bad.v --report $(RESET_CROSSINGS_DIR)/selftest/bad.rpt; \
+		then echo "reset crossings self-test: FAIL, bad.v passed"; exit 1; fi
+	grep -qx 'reset crossings: FAIL (1 crossings)' $(RESET_CROSSINGS_DIR)/selftest/bad.rpt || \
+		{ echo "reset crossings self-test: FAIL, bad.v did not fail on exactly one crossing"; exit 1; }
+	grep -q '^  u_apb.u_access_bus.done.* (async:rst_n) -> u_apb.u_slave.apb_pready.* (async:presetn), 1 gates' \
+		$(RESET_CROSSINGS_DIR)/selftest/bad.rpt || \
+		{ echo "reset crossings self-test: FAIL, bad.v did not report done into apb_pready"; exit 1; }
+	$(reset_crossings_selftest) --netlist $(RESET_CROSSINGS_TESTS)/good.v --report $(RESET_CROSSINGS_DIR)/selftest/good.rpt || \
+		{ echo "reset crossings self-test: FAIL, good.v did not pass"; exit 1; }
+	@echo "reset crossings self-test: PASS"

@@ -54,8 +54,9 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
+to = ["u_sample_reset.stage1", "u_sample_reset.stage2", "u_bus_main_reset.stage1", "u_bus_main_reset.stage2", "u_bus_reset.stage1", "u_bus_reset.stage2"]
 modes = ["func"]
-reason = "asynchronous resets, released through two-flop synchronizers in each domain"
+reason = "the asynchronous resets reach only the clear pins of their two-flop synchronizers, whose release each takes through two flops of its domain; what the synchronized resets then clear is judged by make check-reset-crossings"
 
 [[crossing]]
 scheme = "synchroniser"
