@@ -93,8 +93,8 @@
       "+test=adapt_toggle +version=resets +cases=build/src/tests/cases",
       "+test=quiet_burst +out_range=resets +cases=build/src/tests/cases",
       "+test=hold_change +out_range=clear +cases=build/src/tests/cases",
-      "+test=resets +rx_clip=resets +cases=build/src/tests/cases",
-      "+test=apb_map +rx_clip=clear +cases=build/src/tests/cases",
+      "+test=resets +rx_clip=resets +reset_cut=bus +cases=build/src/tests/cases",
+      "+test=apb_map +rx_clip=clear +reset_cut=main +cases=build/src/tests/cases",
       "+test=bist +rx_clip=bist +cases=build/src/tests/cases",
       "+test=bist_fault +stuck_sram=u_path_00 +cases=build/src/tests/cases"
     ],
