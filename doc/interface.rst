@@ -218,8 +218,9 @@ be told from release 1.0 by any register, and a release 1.0 part reads
 STATUS bits 5 and 6 as 0. ID keeps its release 1.x value and timing. METAL
 tells release 2.1 (1) from release 2.0 (0), and a release 2.0 part reads
 STATUS bits 7 and 8 as 0. A BASE of 3 tells release 3.0, whose bus side
-takes each reset as section Resets states; releases 2.0 and 2.1 answer a
-waiting access at the first rising pclk edge at which rst_n is low.
+takes each reset as section Resets states. Releases 2.0 and 2.1 raise
+apb_pready for a waiting access at the first rising pclk edge at which rst_n
+is low.
 
 Resets
 ------
@@ -260,9 +261,10 @@ after X2.
   register's value, an access refused on the bus side (section APB) ends with
   PSLVERR without wait states, and any other access ends with PSLVERR at X4
   and changes nothing.
-- An access still waiting at X1 ends at X4 at the latest. If the sample side
-  had answered it before rst_n fell and the answer reached the bus side, it
-  ends with that answer, a read with its data; otherwise it ends with PSLVERR.
+- An access still waiting at X1 ends with its answer (a read with its data)
+  at X2 or X3 if it would have ended there without rst_n, and otherwise with
+  PSLVERR at X4. A settings write that so ends OKAY is then cleared by rst_n
+  with every other setting.
 - An access whose setup phase is sampled at X3 or later, while rst_n is low
   or until the bus side has seen the sweep after it end (section Access
   timing), ends with PSLVERR without wait states, a VERSION read aside.
@@ -272,9 +274,9 @@ apb_pready, apb_pslverr and apb_prdata clear at once, and the slave's state
 clears after Y2. Up to then an access in progress, or one whose setup phase
 is sampled at Y1 or Y2, goes on with no answer at the ports, and takes full
 effect or none as stated in the table. From Y3 until the slave has seen
-presetn rise, no access is taken. The slave sees presetn rise two rising
-pclk edges after apb_pready and apb_pslverr can rise again, and takes no
-access in those two cycles.
+presetn rise, no access is taken. apb_pready and apb_pslverr are released at
+the second rising pclk edge after presetn rises, and the slave takes no
+access before the fifth.
 
 In silicon each synchronizer can take one pclk edge more, so each of X2, X3,
 X4, Y2 and Y3 above can come one edge later. The testbench places accesses
