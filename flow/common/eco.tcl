@@ -21,13 +21,16 @@ read_routed_parasitics $out_dir/${eco_output}_before
 report_corners ${eco_output}_before
 
 # Find what misses its margin
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin $setup_margin
+}
 set hold_misses 0
 set setup_misses 0
 foreach scene [sta::scenes] {
     set corner [$scene name]
     incr hold_misses [llength [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
         -group_path_count 100000]]
-    incr setup_misses [llength [find_timing_paths -path_delay max -scenes $corner -slack_max $setup_margin \
+    incr setup_misses [llength [find_timing_paths -path_delay max -scenes $corner -slack_max $eco_setup_margin \
         -group_path_count 100000]]
 }
 tee -variable limit_log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -51,7 +54,7 @@ if {$setup_misses + $hold_misses + $limit_misses > 0} {
         repair_design
     }
     if {$setup_misses > 0} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     # Pad only the ends under the hold margin, since padding others would add cells to a routed design for nothing
     if {$hold_misses > 0} {
