@@ -251,3 +251,33 @@ RANGE-5   minor     The ECO route also releases nets near a         Other nets a
                     access points.                                  access is checked in the release 2.0 database.  site; nets_rerouted in the ECO
                                                                                                                     sign-off.
 ========  ========  ==============================================  ==============================================  ======================================
+
+Release 3.0 findings
+--------------------
+
+Two defects of the release 2.1 top were found from its structure and flow
+settings rather than in a run, since RTL simulation never shows a register
+going metastable. Release 3.0 carries both fixes.
+
+========  ========  ==============================================  ==============================================  ======================================
+ID        Severity  Failing case                                    Fix                                             Covered by
+========  ========  ==============================================  ==============================================  ======================================
+RESET-1   serious   rst_n alone clears the handshakes' busy and     Each reset passes a second two-flop             ``make check-reset-crossings``, which
+                    done at once, inside the setup window of the    synchronizer on pclk. The handshakes and the    fails on the release 2.0 top with 600
+                    slave's registers, which run on presetn: a      slave's ready flag run on the view of rst_n,    crossings and passes on release 3.0;
+                    waiting access can end OKAY with data 0, or     the slave's state on the view of presetn, and   the bench's reset runs of release 3.0
+                    apb_pready can be metastable at the bus.        only the APB outputs keep presetn itself. The   against the interface specification,
+                                                                    sample side's results have no reset, so an      section Resets, which fail on the
+                                                                    answer already acknowledged keeps its data.     release 2.1 RTL.
+RESET-2   serious   presetn alone clears the slave's state at       As RESET-1: the handshakes take start and       As RESET-1, with the bench's runs of
+                    once, inside the window of the handshakes'      confirm from the state on the view of presetn,  presetn cutting a settings write at
+                    request <= confirm. The sample side can apply   which changes only at pclk edges, so a cut      every pclk edge of its progress and
+                    a bundle that the bus side dropped, and the     write takes full effect on both sides or none.  the bus copies compared with the
+                    copies then disagree with what the canceller                                                    sample side's settings.
+                    uses.
+PDN-1     minor     The top's settings set tap_clearance twice      ``supply_tap_clearance`` and                    The release 2.0 top rebuilt to the bit
+                    (supply taps, clock trunk), so the trunk's 15   ``clock_root_offset``. The gap stays 50 um,     with the renamed settings
+                    um cut the VDD bus 50 um wide at each VSS tap,  as built and signed off, and the power          (``runs/reset-views-1.rst``); drop,
+                    and a change to the trunk would reshape the     document states it.                             electromigration and the clock trunk
+                    supply bus unseen.                                                                              check of release 3.0.
+========  ========  ==============================================  ==============================================  ======================================
