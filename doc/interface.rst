@@ -249,18 +249,17 @@ Both resets assert asynchronously. A reset may come in mid-traffic, and the
 other domain carries on as stated.
 
 The bus side takes each reset at pclk edges, through two-flop synchronizers.
-An access ends at the rising pclk edge at which apb_pready is
-sampled high.
+An access ends at the rising pclk edge at which apb_pready is sampled high.
 
 rst_n alone: let X1 be the first rising pclk edge at which rst_n is low. The
 bus side's handshakes and its view of the sample side's readiness clear
 after X2.
 
 - An access that the slave takes at X1 or X2 (its setup phase sampled there
-  with no other access in progress) is served as before rst_n. A read of ID, VERSION or a settings register ends OKAY with the
-  register's value, an access refused on the bus side (section APB) ends with
-  PSLVERR without wait states, and any other access ends with PSLVERR at X4
-  and changes nothing.
+  with no other access in progress) is served as before rst_n. A read of ID,
+  VERSION or a settings register ends OKAY with the register's value, an
+  access refused on the bus side (section APB) ends with PSLVERR without wait
+  states, and any other access ends with PSLVERR at X4 and changes nothing.
 - An access still waiting at X1 ends with its answer (a read with its data)
   at X2 or X3 if it would have ended there without rst_n, and otherwise with
   PSLVERR at X4. A settings write that so ends OKAY is then cleared by rst_n
