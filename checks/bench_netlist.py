@@ -46,7 +46,9 @@ def netlist_files(bench_list, rtl, netlists):
             kept.append(os.path.expandvars(line))
     if dropped != 1:
         raise CheckError(f"{bench_list} names the RTL folder {rtl} with -y {dropped} times, not once")
-    return kept + netlists
+
+    # Leave out the monitors that name RTL registers, which the netlists do not have
+    return ["-DICS_NETLIST"] + kept + netlists
 
 
 def check_netlist(path, module):

@@ -268,6 +268,11 @@ after X2.
   or until the bus side has seen the sweep after it end (section Access
   timing), ends with PSLVERR without wait states, a VERSION read aside.
 
+In test_mode both views take their reset straight from the pin, so an
+access still waiting at X1 ends with PSLVERR at X2, and one whose setup
+phase is sampled at X1 or later ends with PSLVERR without wait states, a
+VERSION read aside.
+
 presetn alone: let Y1 be the first rising pclk edge at which presetn is low.
 apb_pready, apb_pslverr and apb_prdata clear at once, and the slave's state
 clears after Y2. Up to then an access in progress, or one whose setup phase
