@@ -103,3 +103,8 @@ release-10-87e28bb,ics_top_out_range,87e28bb,signoff,0.469,0,0.089,,0,429793,263
 release-10,ics_path,a329f0a,signoff,0.985,0,0.098,,0,263990,14036,clean clone; release 2.0 partition to the bit; PASS (29 passed); release bars PASS (30 passed)
 release-10,ics_top,a329f0a,signoff,0.476,0,0.089,,0,429793,26385,clean clone; release 2.0 top to the bit; PASS (30 passed); release bars PASS (31 passed)
 release-10,ics_top_out_range,a329f0a,signoff,0.469,0,0.089,,0,429793,26385,release 2.1 metal-only ECO; make signoff 0 steps failed; PASS (31 passed); release bars PASS (32 passed); 0 cells added removed resized moved; nets_rerouted 69; flat +0.482/+0.006; EM 89.6%; IR 1.134%; 29 spare and revision cells used
+reset-views-1-t1,ics_top,ea14734,final,0.505,0,0.101,0,0,,27503,release 3.0 RTL on the release 2.0 flow; sign-off logic layout timing passed (x-top1); EM 108.7% on the south rows' VSS rail (without partition current)
+reset-views-1-t2,ics_top,working tree after 2185ebc,final,0.477,0,0.101,0,0,,27709,tree buf_8 far from every strap pulled to the nearest; EM 116.4% at the middle column's east edge
+reset-views-1-t3,ics_top,working tree after 2185ebc,final,0.518,0,0.102,0,0,,28007,pulled past the strap; legalization put one back on a shared rail; EM 125.1%
+reset-views-1-t4,ics_top,working tree after 2185ebc,final,0.437,0,0.102,0,0,,28363,legalized before the spread; EM 88.0% with partitions; second ECO added 1592 buffers; over the 28000 cell limit
+reset-views-1-t5,ics_top,1974f94,final,0.493,0,0.102,0,0,,26771,second ECO only on real setup misses; EM 84.0% with partitions (133.07 mW)
