@@ -66,9 +66,13 @@ latest transmit sample whose strobe was sampled at or before the edge that
 sampled the rx_strobe of sample n. A tx strobe in the same cycle as the rx
 strobe counts as earlier. D_tr is the bulk delay of the path in samples.
 
-An estimate is zero while its path is held: until D + TAPS transmit samples
-have arrived since reset, since a restart, since the canceller was enabled or
-since D_tr last changed. While the canceller is disabled (CTRL.ENABLE = 0)
+An estimate is zero while its path is held. A hold begins at the rx strobe
+of the first sample after reset or a restart, and at the rx strobe of
+position 254 before a block start at which ENABLE or D_tr changes. It zeroes
+the estimates from the second sample after that strobe. The estimate of
+sample n is active again once at least D + TAPS transmit samples were taken
+after the edge that began the hold and up to the edge that took the rx
+strobe of sample n-2. While the canceller is disabled (CTRL.ENABLE = 0)
 every estimate is zero and out_r = sat14(rx_r).
 
 Blocks and adaptation
@@ -76,9 +80,10 @@ Blocks and adaptation
 
 Receive samples are grouped in blocks of 256, counted from the first
 accepted rx strobe after reset or after a restart. Settings written over APB
-take effect at the first block start that comes at least two samples after
-the write completes (the start of block 0 after a reset or restart
-included), and coefficients change only at a block start. When
+take effect at the first block start at least two samples after the write
+completes, or at a block start less than two samples from the completion,
+and which of the two is free (the start of block 0 after a reset or restart
+included). Coefficients change only at a block start. When
 adaptation is on, the statistics of block b are solved during block b+1 and
 the new coefficients are used from block b+2. The coefficients in use for
 block b are exactly the ones that a read of the coefficient memory returns at
@@ -133,14 +138,17 @@ Strobe errors
 After its first accepted strobe, each strobe is expected exactly six cycles
 after the previous one of its kind. A strobe sooner than that, or the
 absence of one at six cycles, is a strobe error: STATUS.RX_ERR or
-STATUS.TX_ERR is set, and the canceller restarts. A restart holds every path
-(estimates zero until D + TAPS new transmit samples), discards the statistics
-of the block in progress, skips the coefficient swap that would have followed
-it, and starts a new block at the next accepted rx strobe. After a missing
+STATUS.TX_ERR is set two clk edges after the edge that took the early strobe,
+or at which the missing one was due, and the canceller restarts. A restart
+holds every path (section Sample streams), discards the statistics of the
+block in progress, skips the swap at the end of the block in progress unless
+the block has passed its sample at position 254, whose swap has then been
+made, and starts a new block at the next accepted rx strobe. After a missing
 strobe the next strobe of that kind is accepted at any distance and checked
-from then on. An early rx strobe is accepted and starts the new block. The
-cancelled values of that sample and of the one after it are not specified,
-because the estimate pipeline, which works two samples ahead, is cut short.
+from then on. An early rx strobe is accepted and starts the new block. After
+every strobe error the cancelled values of the first sample of the new block
+and of the one after it are not specified, because the estimate pipeline,
+which works two samples ahead, is cut short.
 Their out_strobe timing is as for any sample. The receive stream is
 processed during a restart: out* still follow every accepted rx strobe with
 latency 3.
@@ -185,7 +193,7 @@ a value from 4,096 to 8,191 or from -8,192 to -4,097. 4,095 and -4,096 set
 nothing. A STATUS read whose sample edge is that edge or later returns the
 flag set. Each loaded value sets the flag once. A value held in the output
 registers between strobes, or after a missing strobe, does not set it again,
-so a clear sticks. out* are zero during rst_n and the initialization sweep,
+so a clear sticks. out* are zero during rst_n and the sweep after it,
 and with the canceller disabled they carry the receive samples, so the flags
 cannot set then. A value loaded during BIST counts as any other. The flags
 are sticky and cleared only by rst_n or by a STATUS write (Access timing).
@@ -207,9 +215,9 @@ VERSION is decoded and answered on the bus side, from constants, and needs
 no crossing. Once presetn is high a read of it ends OKAY, whatever rst_n,
 the initialization sweep or BIST are doing. It is answered without a
 crossing, as the settings registers are, and after presetn it can take wait
-states while the bus side finishes an access that the reset cut short. No
-count of wait states is specified. A write to VERSION ends with PSLVERR and
-changes nothing.
+states while the bus side finishes an access that the reset cut short
+(section Access timing gives the bound). A write to VERSION ends with
+PSLVERR and changes nothing.
 
 Releases 1.0 and 1.1 end every access to 0x00C with PSLVERR, so a driver
 that reads VERSION once presetn is released knows the release: PSLVERR means
@@ -304,18 +312,22 @@ block boundary.
 
 An access ends with PSLVERR, and changes nothing, when it addresses no
 register, writes a read-only register, writes a DELAY register with a value
-outside 4 to 512, happens while rst_n or the initialization sweep is active
-(a VERSION read aside; section Resets gives the first edges after rst_n
-falls), or is refused during BIST as stated below.
+outside 4 to 512 (the whole written word is compared, so a legal value in
+bits 9:0 with higher bits set is refused), happens while rst_n or the
+initialization sweep is active (a VERSION read aside; section Resets gives
+the first edges after rst_n falls), or is refused during BIST as stated
+below.
 
 Access timing
 ~~~~~~~~~~~~~
 
 The sample side acts on an access to STATUS, BLOCKS, BIST or the coefficient
 memory at one clk edge, its sample edge. Let P be the rising pclk edge that
-samples the first cycle of the access phase. For an access that starts while
-no other access or settings write is in progress, the sample edge is the third
-rising clk edge after P. Then:
+samples the first cycle of the access phase. For an access that starts at
+least one idle pclk cycle after the previous access or settings write ended,
+the sample edge is the third rising clk edge after P. An access set up back
+to back can be taken a pclk cycle later, while the handshake of the one
+before is still busy. Then:
 
 - the access ends with PSLVERR when the initialization sweep runs in the clk
   cycle that ends at the sample edge,
@@ -329,6 +341,15 @@ after its sample edge, so
 a read with the same sample edge still returns them set. A bit set at that
 edge stays set: the set wins over the clear. A bit set at the sample edge or
 earlier is cleared.
+
+An access that the slave takes with both handshakes idle ends after at most
+8 wait states at the clock rates of this page (a coefficient read that waits
+behind the solver), except a coefficient access whose sample edge is B+2,587
+(section Memory BIST), which waits for the sweep after BIST and takes up to
+100. An access set up while a handshake is still busy first waits for it:
+up to two pclk cycles more after a back-to-back access, four more for the
+first access after presetn rises (section Resets), and, after presetn, to
+the end of any access that it cut and that is still crossing.
 
 The count holds where no clk edge falls within 0.3 ns of P. In silicon a
 synchronizer can take one cycle more, so software must not rely on it. The
@@ -367,19 +388,22 @@ Address   Name       Kind  Reset      Fields
                                       write 1 to clear; from release 1.1); 7 OUT_RANGE0,
                                       8 OUT_RANGE1 (sticky, write 1 to clear; from release
                                       2.1)
-0x024     BLOCKS     RO    0          15:0 blocks completed, 31:16 branch solves completed
-                                      (both wrap)
+0x024     BLOCKS     RO    0          15:0 blocks completed, 31:16 branch solves completed,
+                                      counted when the solver finishes (a solve that a
+                                      restart, an overrun or BIST stops counts no branch);
+                                      both wrap
 0x028     BIST       RW    0          write 0 START; read 0 BUSY, 1 DONE, 2 FAIL,
                                       16:8 failing macro
 0x400     COEF       RW    0          coefficient m at 0x400 + 4m, m < 4*TAPS: 31:16 I,
                                       15:0 Q, Q2.14
 ========  =========  ====  =========  =======================================================
 
-Coefficient m belongs to path t to r and tap k with m = (2r + t)*TAPS + k, so
-0x400 holds tap 0 of path 0 to 0 and path 1 to 0 follows it. A SOLVER value
-of 0 is taken as 1. The failing-macro bits of BIST are, from bit 8:
-u_path_00, u_path_10, u_path_01, u_path_11, u_rcorr_ram0, u_rcorr_ram1,
-u_resid_ram0, u_resid_ram1, u_coef_ram.
+Coefficient m belongs to path t to r and tap k with m = (2r + t)*TAPS + k,
+so 0x400 holds tap 0 of path 0 to 0 and path 1 to 0 follows it. A SOLVER
+value of 0 is taken as 1. CTRL, SOLVER and DELAY read back their fields as
+written, a SOLVER of 0 included, and zero elsewhere. The failing-macro bits
+of BIST are, from bit 8: u_path_00, u_path_10, u_path_01, u_path_11,
+u_rcorr_ram0, u_rcorr_ram1, u_resid_ram0, u_resid_ram1, u_coef_ram.
 
 Where requests meet
 -------------------
@@ -393,8 +417,8 @@ APB                                      An APB write lands in the memory at onc
                                          same block, whether the APB value or the solved one survives is
                                          free. With adaptation off, an APB write is used from the second
                                          block boundary after it at the latest.
-Settings written mid-block               Applied at the next block boundary after the write completes. Two
-                                         writes in one block: the last one wins, as a whole bundle.
+Settings written mid-block               Applied at the block start that section Blocks and adaptation gives.
+                                         Two writes in one block: the last one wins, as a whole bundle.
 Settings write during BIST               A write that sets CTRL.ENABLE ends with PSLVERR.
 BIST start                               Refused with PSLVERR while the canceller is enabled or a settings
                                          write that enables it is waiting for its block, while BIST runs,
@@ -406,9 +430,15 @@ BIST start and the broadcast             A swap raised at or before the edge at 
                                          active sets to the first broadcast after BIST.
 BIST start and a solve                   The solver stops, and BIST clears the memory. Whether the block's
                                          broadcast had ended is free.
-Solver overrun                           STATUS.OVERRUN is set, no swap follows the block, and the
-                                         partitions keep their coefficients for one more block.
-Strobe error and block boundary          The restart wins: the block is discarded and its swap skipped.
+Solver overrun                           The solver stops at block cycle 1,508 - 4*TAPS, and a STATUS read
+                                         whose sample edge is E0 + 1,511 - 4*TAPS (E0 + 1,487 at TAPS 6) of the
+                                         solving block or later returns OVERRUN set. No swap follows the
+                                         block, and the partitions keep their coefficients for one more block.
+                                         What the solver wrote before it stopped stays in the memory and is
+                                         broadcast with the next block.
+Strobe error and block boundary          The restart wins: the block is discarded and its swap skipped, unless
+                                         the block has passed its sample at position 254, whose swap has then
+                                         been made.
 rst_n during BIST                        BIST stops, BUSY and DONE clear, and the sweep rewrites the RAMs.
 Sticky status set and a STATUS write     At the edge after the write's sample edge, a set of RX_ERR, TX_ERR,
 that clears it                           OVERRUN, RX_CLIP0, RX_CLIP1, OUT_RANGE0 or OUT_RANGE1 wins over the
@@ -421,10 +451,11 @@ Memory BIST
 
 Writing 1 to BIST.START with the canceller disabled runs a March C- test on
 all nine SRAMs at once through their BIST ports, on clk. A write of 0 starts
-nothing. A run always takes the same number of cycles, whether a macro fails
-or not. The table counts them in clk edges from B, the edge at which BUSY
-rises, which is two edges after the sample edge of the write (section APB,
-Access timing).
+nothing, and is never refused for the canceller's state or a running BIST. A
+run always takes the same number of cycles, whether a macro fails or not.
+The table counts them in clk edges from B, the edge at which BUSY rises,
+which is two edges after the sample edge of the write (section APB, Access
+timing).
 
 ===============  ====================================================================
 Edge             Event

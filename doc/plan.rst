@@ -393,9 +393,11 @@ of the branch becomes sat16(c + dh) in the coefficient memory.
 N_u is the SOLVER register (default 8). At TAPS 12 the solver, collector,
 coefficient update and loader always finish inside the block for N_u up to
 8, and never for 40 or more. A solver that has not finished by block cycle
-1,536 minus the loader's time stops, sets the overrun status bit, and no swap
-follows that block, so the partitions keep their coefficients for one more
-block.
+1,508 - 4*TAPS (1,484 at TAPS 6), which leaves the loader its time before the
+block ends, stops and sets the overrun status bit, which a STATUS read whose
+sample edge is E0 + 1,511 - 4*TAPS of the solving block or later returns.
+No swap follows that block, so the partitions keep their coefficients for
+one more block.
 
 Strobe errors
 ~~~~~~~~~~~~~
