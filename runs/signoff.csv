@@ -13,19 +13,19 @@ ics_path,timed_endpoints,14718
 ics_path,wire_length_um,611793
 ics_top,bench_cycles_per_sample,6
 ics_top,bench_latency_cycles,3
-ics_top,cell_area_um2,429793
+ics_top,cell_area_um2,431390
 ics_top,core_area_um2,3.82762e+06
 ics_top,die_area_um2,3.86924e+06
-ics_top,excepted_endpoints,7427
+ics_top,excepted_endpoints,7701
 ics_top,exceptions,19
-ics_top,hold_slack_ns,0.088886
+ics_top,hold_slack_ns,0.104996
 ics_top,max_delays_ns,27.233
 ics_top,period_ns,7.233
-ics_top,power_mw,132.951
-ics_top,setup_slack_ns,0.476208
-ics_top,synth_cells,17809
-ics_top,timed_endpoints,22178
-ics_top,wire_length_um,2.40012e+06
+ics_top,power_mw,133.074
+ics_top,setup_slack_ns,0.553127
+ics_top,synth_cells,17829
+ics_top,timed_endpoints,22145
+ics_top,wire_length_um,2.51021e+06
 ics_top_out_range,bench_cycles_per_sample,6
 ics_top_out_range,bench_latency_cycles,3
 ics_top_out_range,cell_area_um2,429793
