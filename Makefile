@@ -11,7 +11,8 @@ BUILD ?= build
 RTL_DIR ?= rtl
 PATH_DIR := $(BUILD)/ics_path
 TOP_DIR := $(BUILD)/ics_top
-BASE_LAYERS ?= runs/release-9/base-layers.sha256
+BASE_LAYERS ?= runs/release-11/base-layers.sha256
+PARTITION_BASE := runs/release-9/base-layers.sha256
 
 # The release's RTL and bench, patched copies of the locked ones
 include changes/release.mk
@@ -206,16 +207,16 @@ signoff: final-path final-top release-src
 	done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
-# Prove that the build holds the base layers of release 2.0 where a release keeps them: the final GDS and DEF of both
-# levels (for a metal-only change on release 2.0), or of the partition alone (for a new top on it), against the
-# checksums of the release 2.0 record
+# Prove that the build holds the base layers that a release keeps: the final GDS and DEF of both levels against the
+# record of the last release, as a metal-only change on it must before it starts, or the partition alone against
+# release 2.0, whose partition every later release keeps
 .PHONY: check-base-layers check-partition-base
 check-base-layers:
 	cd $(BUILD) && sha256sum --strict --check $(abspath $(BASE_LAYERS))
 
 check-partition-base:
-	grep -c '  ics_path/' $(BASE_LAYERS) | grep -qx 2
-	cd $(BUILD) && grep '  ics_path/' $(abspath $(BASE_LAYERS)) | sha256sum --strict --check -
+	grep -c '  ics_path/' $(PARTITION_BASE) | grep -qx 2
+	cd $(BUILD) && grep '  ics_path/' $(abspath $(PARTITION_BASE)) | sha256sum --strict --check -
 
 # Pictures of the routed levels from their GDS (the top of TOP_CONFIG), without the supply grid and with the blocks
 # outlined.
@@ -326,12 +327,17 @@ $(HANDOFF_REPORTS)/$1.slack.rpt: $(HANDOFF_DIR)/$1.v $(HANDOFF_DIR)/$1_slow.spef
 		--libs slow="$(call handoff_sta_libs_$1,slow)" --libs fast="$(call handoff_sta_libs_$1,fast)" \
 		--mode func=constraints/$1.func.sdc:$(HANDOFF_DIR)/$1.func.sdc \
 		--mode shift=constraints/$1.shift.sdc:$(HANDOFF_DIR)/$1.shift.sdc \
-		--sta "$(STA_RUN)" --script flow/handoff/slack.tcl --logs $(HANDOFF_REPORTS)/slack --report $$@
+		--sta "$(STA_RUN)" --script flow/handoff/slack.tcl --logs $(HANDOFF_REPORTS)/slack --report $$@.new || true
+	@tail -n 1 $$@.new 2>/dev/null | grep -Eq '^(PASS|FAIL): ' || { echo "handoff: $$@.new ends in no verdict" >&2; exit 1; }
+	mv $$@.new $$@
 endef
 $(foreach level,ics_top ics_path,$(eval $(call handoff_slack,$(level))))
 
+# Keep a report that ends in FAIL, which the manifest then records, and fail the check on it
 .PHONY: handoff handoff-check
 handoff-check: $(HANDOFF_SLACK_REPORTS)
+	@status=0; for report in $^; do tail -n 1 $$report; tail -n 1 $$report | grep -q '^PASS: ' || status=1; done; \
+		exit $$status
 
 # List every view with its checksum, and remove files that an older hand-off left behind
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_SLACK_REPORTS) flow/handoff/manifest.py FORCE

@@ -287,11 +287,11 @@ def budget_section(budget_files, limits, config, slack_reports):
     verdicts = []
     for path in slack_reports:
         last = read_text(path).splitlines()[-1]
-        match = re.fullmatch(r"PASS: (\w+), largest difference ([\d.]+) ps \(at most ([\d.]+) ps\)", last)
+        match = re.fullmatch(r"(PASS|FAIL): (\w+), largest difference ([\d.]+) ps \(at most ([\d.]+) ps\)", last)
         if not match:
-            fail(f"{path} does not end in a PASS line")
-        verdicts.append(f"{match.group(2)} ps at {match.group(1)}")
-        limit = match.group(3)
+            fail(f"{path} does not end in a verdict line")
+        verdicts.append(f"{match.group(3)} ps at {match.group(2)}" + (", over the limit" if match.group(1) == "FAIL" else ""))
+        limit = match.group(4)
     lines = ["The top's hand-off SDC counts every budget from "
              + " and ".join(f"``{pin}`` for {clock}" for clock, pin in references.items())
              + ". Timed from the hand-off files alone, each hand-off SDC gave the worst slacks of the project's own"
@@ -380,7 +380,8 @@ def partition_scan_inputs(netlist):
 
 KIND_WORDS = {"port": "ports", "data": "register data pins", "reset": "register reset pins",
               "memory": "SRAM pins", "block": "partition pins"}
-VERDICT_WORDS = {"crossing": "crossings", "reset": "from a reset input", "test": "scan outputs"}
+VERDICT_WORDS = {"crossing": "crossings", "reset": "from a reset input", "test": "scan outputs",
+                 "shifted": "into data inputs of scan flops that shift"}
 
 
 def exception_section(reports, signoff_reports):

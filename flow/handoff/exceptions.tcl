@@ -141,7 +141,28 @@ proc exceptions::scope {command words} {
     return [list $options $sides]
 }
 
-# Judge an excepted path: a crossing between clocks, a reset from a reset input, a test port, or else functional
+# Find whether the mode holds scan_en at 1, in which every scan flop takes its scan input
+proc exceptions::shifting {} {
+    foreach case $exceptions::cases {
+        set words [lindex $case 3]
+        if {[lindex $words 1] eq "1" && [string match *scan_en* [lindex $words end]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find whether a pin is the data input of a scan flop
+proc exceptions::scan_data {name} {
+    if {![string match */D $name]} {
+        return 0
+    }
+    set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
+    return [expr {[llength [get_pins -quiet $cell/SCE]] == 1}]
+}
+
+# Judge an excepted path: a crossing between clocks, a reset from a reset input, a test port, a path from a reset
+# input into a scan flop's data input while scan_en holds it to its scan input, or else functional
 proc exceptions::judge {name path_end} {
     set start_clock [get_property $path_end startpoint_clock]
     set end_clock [get_property $path_end endpoint_clock]
@@ -155,6 +176,9 @@ proc exceptions::judge {name path_end} {
     }
     if {$kind eq "port" && [matches $name $::test_ports]} {
         return test
+    }
+    if {[matches $start $::reset_ports] && [shifting] && [scan_data $name]} {
+        return shifted
     }
     return functional
 }
