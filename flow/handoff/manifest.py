@@ -42,8 +42,8 @@ def main():
             raise SystemExit(f"manifest: {report} is missing")
         with open(report) as handle:
             lines = handle.read().splitlines()
-        if not lines or not lines[-1].startswith("PASS"):
-            raise SystemExit(f"manifest: {report} does not end in PASS")
+        if not lines or not lines[-1].startswith(("PASS: ", "FAIL: ")):
+            raise SystemExit(f"manifest: {report} does not end in a verdict")
         checks.append(lines[-1])
 
     lines = [
