@@ -145,20 +145,25 @@ proc exceptions::scope {command words} {
 proc exceptions::shifting {} {
     foreach case $exceptions::cases {
         set words [lindex $case 3]
-        if {[lindex $words 1] eq "1" && [string match *scan_en* [lindex $words end]]} {
+        if {[lindex $words 0] eq "1" && [get_full_name [lindex $words end]] eq "scan_en"} {
             return 1
         }
     }
     return 0
 }
 
-# Find whether a pin is the data input of a scan flop
-proc exceptions::scan_data {name} {
-    if {![string match */D $name]} {
+# Find whether the endpoint of a path is the data input of a scan flop
+proc exceptions::scan_data {path_end} {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin lib_pin_name] ne "D"} {
         return 0
     }
-    set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
-    return [expr {[llength [get_pins -quiet $cell/SCE]] == 1}]
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $other lib_pin_name] eq "SCE"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Judge an excepted path: a crossing between clocks, a reset from a reset input, a test port, a path from a reset
@@ -177,7 +182,7 @@ proc exceptions::judge {name path_end} {
     if {$kind eq "port" && [matches $name $::test_ports]} {
         return test
     }
-    if {[matches $start $::reset_ports] && [shifting] && [scan_data $name]} {
+    if {[matches $start $::reset_ports] && [shifting] && [scan_data $path_end]} {
         return shifted
     }
     return functional
@@ -256,7 +261,7 @@ puts $handle [join $exceptions::rows "\n"]
 close $handle
 
 if {$exceptions::faults > 0} {
-    error "$exceptions::faults excepted endpoints are neither crossings, resets nor test ports"
+    error "$exceptions::faults excepted endpoints are neither crossings, resets, test ports nor shifting scan inputs"
 }
 puts "exceptions: PASS, $mode mode of $design, [dict size $excepted] excepted endpoints of [dict size $timed] timed,\
-    each a crossing, a reset or a test port"
+    each a crossing, a reset, a test port or a shifting scan input"
