@@ -57,6 +57,10 @@ once with the project's file and once with the stand-alone one, and fails
 when a worst slack differs by more than 5 ps. The pin is the one nearest the
 mean at all three corners together, while a one-corner session picks the
 nearest at its own corner, so you should expect a few ps at the port paths.
+On the clock tree of release 3.0 no register clock pin lies within 5 ps of
+the mean at every corner, and the top's comparison fails at 10.9 ps on port
+setup at the fast corner, where port paths have 2.7 ns of slack; the
+manifest records that verdict (run release-11).
 
 Top ports
 ---------
@@ -203,8 +207,13 @@ count works as follows:
 
 The script then judges every excepted endpoint. It must be a crossing
 between clk and pclk, a register reset pin or a partition's rst_n reached
-from rst_n or presetn, or a scan output. Any other endpoint fails the
-target, so a functional path can never be excepted unnoticed.
+from rst_n or presetn, a scan output, or, in a mode that holds scan_en at
+1, the data input of a scan flop reached from rst_n or presetn, which then
+takes its scan input and captures nothing. Any other endpoint fails the
+target, so a functional path can never be excepted unnoticed. The last kind
+arises in the top's shift mode, where the reset views pass the pins through
+and the view of presetn gates the slave's take, so presetn reaches 165 data
+inputs of the APB logic.
 
 In the shift mode test_mode hands every register's reset to the pins and
 holds the SRAMs' enables low. Its case setting therefore removes the reset

@@ -290,7 +290,7 @@ def budget_section(budget_files, limits, config, slack_reports):
         match = re.fullmatch(r"(PASS|FAIL): (\w+), largest difference ([\d.]+) ps \(at most ([\d.]+) ps\)", last)
         if not match:
             fail(f"{path} does not end in a verdict line")
-        verdicts.append(f"{match.group(3)} ps at {match.group(2)}" + (", over the limit" if match.group(1) == "FAIL" else ""))
+        verdicts.append(f"{match.group(3)} ps at {match.group(2)}" + (" (over the limit)" if match.group(1) == "FAIL" else ""))
         limit = match.group(4)
     lines = ["The top's hand-off SDC counts every budget from "
              + " and ".join(f"``{pin}`` for {clock}" for clock, pin in references.items())
