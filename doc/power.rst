@@ -329,6 +329,50 @@ recorded reading with its VSS current file missing     FAIL, cannot read the fil
 Results
 -------
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 lays the top out again on the supply grid, the 50 um gaps and
+the taps of release 2.0, with the partition of release 2.0 to the bit. Its
+figures are from ``make signoff`` and ``make reports`` in a clean clone of
+``c2f5401`` (run release-11). The partition draws 23.07 mW, as before, and
+the top 133.07 mW with its partitions at the workload. Percentages are of
+the allowed density at 1.25 times the workload's current:
+
+===========================  ==============  ==============
+Item                         Top, judged     Top, recorded
+===========================  ==============  ==============
+Metal1 rails and links       84.0% VSS       131.9% VSS link
+Via1 to Via4 stacks          31.8%           31.9%
+Metal4 SRAM pins             25.1%           25.1%
+Metal5 SRAM straps           12.0%           12.0%
+TopVia1                      11.6%           11.6%
+TopMetal1                    49.0%           49.0%
+TopVia2                      24.0%           24.0%
+TopMetal2                    39.8%           39.8%
+verdict                      PASS            2 items over
+===========================  ==============  ==============
+
+The judged worst is a VSS rail segment at (1,599.36, 11.34) um with 54.8 uA,
+in the rows between u_path_11 and the south die edge beside the middle
+column's last VSS strap. Those rows are fed only at the margins and the
+middle column, so the layout flow pulls every sg13g2_buf_8 of the clock tree
+that stands farther than a strap pitch from a TopMetal1 strap along its row
+past the nearest strap before it spreads the tree's buffers apart
+(``runs/reset-views-1.rst``). On the drop run's own currents the worst is a
+Metal1 link in a finger of a sg13g2_a22oi_1 at (1,172.82, 895.86) um in the
+middle column, which stays in ``signoff/pending`` as row em-top. The partition
+is release 2.0's, with its figures below.
+
+=====================  ==========  ==================  ==================
+Level                  Power       VDD                 VSS
+=====================  ==========  ==================  ==================
+partition              23.07 mW    0.952 mV, 0.079%    1.178 mV, 0.098%
+top                    133.07 mW   6.934 mV, 0.578%    8.342 mV, 0.695%
+sum at 1.25 times                  9.858 mV, 0.821%    11.900 mV, 0.992%
+limit                              24.0 mV, 2%         24.0 mV, 2%
+=====================  ==========  ==================  ==================
+
 Release 2.1
 ~~~~~~~~~~~
 
@@ -542,10 +586,11 @@ Open items
 
 * n and Ea of Black's equation are assumed (n = 2, Ea = 0.9 eV). The foundry's
   figures are needed, and the derating stays open until they are in.
-* On the drop run's own currents the top of release 2.0 reads 127.2% on one
-  pin link, six links over in all (``signoff/pending``, row em-top, a tool
+* On the drop run's own currents the top of release 3.0 reads 131.9% on one
+  pin link, two links over in all (``signoff/pending``, row em-top, a tool
   item), rail current that the solver's terminal model passes through the
-  cell. The check's solve with each supply pin as its rail passes at 89.6%. Any change to the top's
+  cell. The check's solve with each supply pin as its rail passes at 84.0%.
+  Any change to the top's
   clock tree or placement must be judged again with the partitions' current
   in the run (``signoff run ... --only levels,power,ir``). Without the
   levels group the partitions count with no power.
