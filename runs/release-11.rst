@@ -99,7 +99,7 @@ drop, both levels at 1.25x          1.134%                 0.992%
 electromigration, judged            89.6%                  84.0%
 electromigration, drop run          127.2%                 131.9%
 reset crossings (project check)     600 (release 2.0 top)  0
-mutants, all and control            86.7%, 80%            86.7%, 85%
+mutants, all and control            86.7%, 80%             86.7%, 85%
 coverage, lines and branches        99.1%, 97.8%           99.1%, 97.8%
 scan shift                          11 chains, 13,021      11 chains, 13,028
                                     flops                  flops
