@@ -71,7 +71,7 @@ signoff ics_top                           SIGNOFF PASS, 30 passed
 kit antenna deck, strict (top)            PASS, 0 markers judged (working build, same GDS)
 kit density deck (top)                    PASS, 0 markers judged, 99 minimum-density markers left to the chip's fill
                                           (working build, same GDS)
-``.ci/run`` in a clean clone              passed at ``c2f5401`` (13.0 min, empty HOME)
+``.ci/run`` in a clean clone              passed at ``c2f5401`` (13.0 min) and ``c565363`` (11.4 min), empty HOME
 ========================================  ==============================================================================
 
 The check lines of the release bars are in ``release-11/release_bars.txt``,
