@@ -276,10 +276,10 @@ A via row is given to the nearest placed via on its cut layer whose metal
 lies within 6 um of both of its nodes. The rows of a via are summed and
 divided by the cut count of the via's definition. The solver gives a via
 that spans more than its node pitch one row a cut, and merges the nodes of
-those rows with nearby nodes of the wires. The rows of the top's TopVia1 and
-TopVia2 arrays therefore lie up to 4.3 um off their via's metal. In the run
-under Results, the next via of every row lies at least 2.9 um farther off
-than the one it is given.
+those rows with nearby nodes of the wires. In run release-1 the rows of the
+top's TopVia1 and TopVia2 arrays lay up to 4.3 um off their via's metal, and
+the next via of every row at least 2.9 um farther off than the one it was
+given. These two distances were not measured in later runs.
 
 At the top, the solver holds each partition as its abstract, whose only
 supply shapes are the TopMetal1 pins. These pins are the partition's straps,
@@ -363,6 +363,17 @@ past the nearest strap before it spreads the tree's buffers apart
 Metal1 link in a finger of a sg13g2_a22oi_1 at (1,172.82, 895.86) um in the
 middle column, which stays in ``signoff/pending`` as row em-top. The partition
 is release 2.0's, with its figures below.
+
+Of the fingers, not judged, the top's worst is the clock trunk buffer
+``clock_trunk12250``, a sg13g2_buf_16 that draws 43.4 uA through 12 fingers
+of 0.26 um: 112.7% of the allowed density with its whole current in one
+finger, and 9.4% with the current split evenly. Twelve pins exceed the bound
+with the whole current, the VDD and VSS pins of six of the top's clock
+buffers. The check lists the five worst, which are pins of the trunk buffers
+``clock_trunk12250``, ``clock_pad12274`` and ``clock_h_east12255``, at 112.7%
+to 105.3% whole and 9.4% to 8.8% split; it does not list the other three
+buffers. In the partition only the clock root buffer ``clkbuf_0_clk``
+(sg13g2_buf_16, 49.8 uA) exceeds the bound, at 129.1% and 10.8% split.
 
 =====================  ==========  ==================  ==================
 Level                  Power       VDD                 VSS
@@ -594,14 +605,17 @@ Open items
   clock tree or placement must be judged again with the partitions' current
   in the run (``signoff run ... --only levels,power,ir``). Without the
   levels group the partitions count with no power.
-* The fingers of supply pins are not judged. The whole current of five of
+* The fingers of supply pins are not judged. The whole current of six of
   the top's clock buffers through one finger would exceed the allowed
-  density (up to 116.1%); an even split gives at most 9.7% for them. The
-  split follows from each cell's transistors, which the check does not read.
+  density (up to 112.7%, ``clock_trunk12250``); an even split gives 9.4% for
+  that buffer and no more for the five worst pins that the check lists,
+  which leave out three of the six. The partition's clock root buffer reads
+  129.1%, and 10.8% split evenly (run release-11). The split follows from
+  each cell's transistors, which the check does not read.
 * The top's run sees a partition only through its TopMetal1 pins. The
   partition's own run is fed as the copy with the fewest TopVia2 cuts is, so
   the other copies' feed is not judged on its own.
 * The workload's power is taken at the typical corner, where sign-off
-  computes it. Leakage is 3.4 uW of the partition's 22.95 mW there, and the
-  kit's 125 C Liberty at 1.35 V leaks about eight times as much, so the hot
-  junction adds about 0.1% to the current.
+  computes it. Leakage is 3.5 uW of the partition's 23.07 mW there (run
+  release-11), and the kit's 125 C Liberty at 1.35 V leaks about eight times
+  as much, so the hot junction adds about 0.1% to the current.

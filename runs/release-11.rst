@@ -75,7 +75,12 @@ kit density deck (top)                    PASS, 0 markers judged, 99 minimum-den
 ========================================  ==============================================================================
 
 The check lines of the release bars are in ``release-11/release_bars.txt``,
-the project's report lines in ``release-11/summary.txt``.
+the project's report lines in ``release-11/summary.txt``. The
+electromigration check's short report of the top is in
+``release-11/em_ics_top.rpt``, with the finger lines of the check's full
+report (``build/checks/em/ics_top.rpt``) before its verdict line;
+``release-11/em_ics_path.rpt`` holds the finger lines and the verdict of the
+partition's full report (``build/checks/em/ics_path.rpt``).
 
 Figures
 -------
@@ -112,6 +117,10 @@ and in the control logic top 98, 99 and 105, each analysed in
 ``tb/README.rst``; top 10 is caught by the rst_n cuts with test_mode high.
 The gate-level runs of the sign-off pass on the synthesized and routed
 netlists, VERSION reading 0x0000_0300 and both reset cut runs passing.
+
+The partition draws 23.07 mW at the workload, of it 3.48 uW leakage, as
+its sign-off run's power figures give them (``build/signoff/ics_path/report.json``,
+``power_mw`` and ``leakage_power_mw``).
 
 Spares of the top, from the spare check (``release-11/spares_ics_top.rpt``):
 68 groups, 952 cells, all unused, two of the flops on pclk; every standard
