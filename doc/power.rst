@@ -38,7 +38,9 @@ Member                 Layer      Width     Placement and joins
 taps                   TopMetal2  20 um     five a rail along the north edge, VDD and
                                             VSS in turn at a tenth of the die width
 bus                    TopMetal2  16 um     one a rail just inside the north
-                                            partitions, VDD nearer the edge, the
+                                            partitions, VDD nearer the edge, 6 um
+                                            apart (the kit's rule TM2.bR asks 5 um
+                                            beside a line over 5 um wide), the
                                             VDD bus cut 50 um wide where each VSS
                                             tap passes it (15 um either side)
 crossing straps        TopMetal2  20 um     67.2 um pitch a rail across the whole die,

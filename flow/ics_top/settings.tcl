@@ -60,9 +60,10 @@ set macro_strap_width 2.0
 set macro_strap_pitch 10.0
 set feed_width_needed 120.0
 
-# Supply bus and taps on the north edge
+# Supply bus and taps on the north edge. The two rails of the bus are TopMetal2 lines wider than 5 um that run
+# side by side across the die, which the kit's rule TM2.bR holds at least 5 um apart; 6 um keeps 1 um in hand.
 set bus_width 16.0
-set bus_spacing 4.0
+set bus_spacing 6.0
 set tap_count 5
 set tap_width 20.0
 
