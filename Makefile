@@ -172,9 +172,9 @@ signoff-early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/ics_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/early-top
 
 # Continuous integration: bench of both levels, placement of both levels with their spares, equivalence, early
-# sign-off, the floorplan check, the spare check's cases and the reset crossing check
+# sign-off, the floorplan check, the spare check's cases, the reset crossing check and the wide-line space check's cases
 .PHONY: ci
-ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases check-reset-crossings-selftest check-reset-crossings-synth
+ci: model-check bench-monitors bench-path signoff-ci-top signoff-ci-path place-path equiv-path-place signoff-early-path place-top signoff-early-top check-floorplan-path check-floorplan-top check-floorplan-selftest check-spares-cases check-reset-crossings-selftest check-reset-crossings-synth check-wide-space-selftest
 	@echo "ci: all checks passed"
 
 # Whole sign-off: both levels to GDS, the partition held to its release 2.0 base layers, the sign-off command on each
@@ -197,6 +197,8 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory report-bist" \
 	"$(MAKE) --no-print-directory check-reset-crossings" \
 	"$(MAKE) --no-print-directory check-reset-crossings-selftest" \
+	"$(MAKE) --no-print-directory check-wide-space" \
+	"$(MAKE) --no-print-directory check-wide-space-selftest" \
 	"$(MAKE) --no-print-directory check-partition-base"
 
 .PHONY: signoff
