@@ -11,7 +11,7 @@ BUILD ?= build
 RTL_DIR ?= rtl
 PATH_DIR := $(BUILD)/ics_path
 TOP_DIR := $(BUILD)/ics_top
-BASE_LAYERS ?= runs/release-11/base-layers.sha256
+BASE_LAYERS ?= runs/release-12/base-layers.sha256
 PARTITION_BASE := runs/release-9/base-layers.sha256
 
 # The release's RTL and bench, patched copies of the locked ones

@@ -331,6 +331,41 @@ recorded reading with its VSS current file missing     FAIL, cannot read the fil
 Results
 -------
 
+Release 3.0.1
+~~~~~~~~~~~~~
+
+Release 3.0.1 is release 3.0 with the supply bus's rails 6 um apart, not
+4 um: the VDD rail 2 um and the VSS rail 4 um lower, with their TopVia2
+landings, and the taps longer by as much. Cells, signal wires and the
+partition are release 3.0's. Its figures are from ``make signoff`` and
+``make reports`` in a clean clone of ``58657c3`` (run release-12). The power
+is release 3.0's, 133.07 mW with the partitions and 23.07 mW a partition.
+The drop of both levels at 1.25 times the workload is 0.993% (VSS), against
+0.992% at release 3.0, and the top's own 0.58% on VDD and 0.70% on VSS, as
+before. Percentages are of the allowed density at 1.25 times the workload's
+current:
+
+===========================  ==============  ==============
+Item                         Top, judged     Top, recorded
+===========================  ==============  ==============
+Metal1 rails and links       84.0% VSS       131.8% VSS link
+Via1 to Via4 stacks          31.8%           31.9%
+Metal4 SRAM pins             25.2%           25.2%
+Metal5 SRAM straps           11.9%           11.9%
+TopVia1                      11.6%           11.6%
+TopMetal1                    57.6%           57.6%
+TopVia2                      22.9%           22.9%
+TopMetal2                    40.4%           40.4%
+verdict                      PASS            2 items over
+===========================  ==============  ==============
+
+The judged worst is the same VSS rail segment as at release 3.0. TopMetal1
+rises from 49.0% to 57.6% in the same member as at release 3.0, a link of
+u_path_10's VDD pin below the bus's TopVia2 at x = 2,040.96 um, now at
+y = 1,560.02 um, which carries 5.12 mA against 4.36 mA before. The fingers
+read as at release 3.0 (below), and the partition is release 2.0's, with its
+figures below.
+
 Release 3.0
 ~~~~~~~~~~~
 
@@ -599,8 +634,8 @@ Open items
 
 * n and Ea of Black's equation are assumed (n = 2, Ea = 0.9 eV). The foundry's
   figures are needed, and the derating stays open until they are in.
-* On the drop run's own currents the top of release 3.0 reads 131.9% on one
-  pin link, two links over in all (``signoff/pending``, row em-top, a tool
+* On the drop run's own currents the top of release 3.0.1 reads 131.8% on
+  one pin link (131.9% at release 3.0), two links over in all (``signoff/pending``, row em-top, a tool
   item), rail current that the solver's terminal model passes through the
   cell. The check's solve with each supply pin as its rail passes at 84.0%.
   Any change to the top's
@@ -612,7 +647,7 @@ Open items
   density (up to 112.7%, ``clock_trunk12250``); an even split gives 9.4% for
   that buffer and no more for the five worst pins that the check lists,
   which leave out three of the six. The partition's clock root buffer reads
-  129.1%, and 10.8% split evenly (run release-11). The split follows from
+  129.1%, and 10.8% split evenly (runs release-11 and release-12 alike). The split follows from
   each cell's transistors, which the check does not read.
 * The top's run sees a partition only through its TopMetal1 pins. The
   partition's own run is fed as the copy with the fewest TopVia2 cuts is, so

@@ -111,3 +111,5 @@ reset-views-1-t5,ics_top,1974f94,final,0.493,0,0.102,0,0,,26771,second ECO only 
 release-11-a2138f6,ics_top,a2138f6,signoff,0.553,0,0.105,0,0,431390,26771,clean clone; make signoff 2 steps failed: mutants 25 of 30 (top 10 no longer caught) and BIST on the netlists (settings monitor); not the release
 release-11,ics_path,c2f5401,signoff,0.985,0,0.098,0,0,263990,14036,clean clone; release 2.0 partition to the bit; PASS (29 passed); release bars PASS (30 passed)
 release-11,ics_top,c2f5401,signoff,0.553,0,0.105,0,0,431390,26771,release 3.0 new top; make signoff 0 steps failed; PASS (30 passed); release bars PASS (31 passed); flat +0.553/+0.098; EM 84.0%; IR 0.992%; handoff-check FAIL 10.9 ps
+release-12,ics_path,58657c3,signoff,0.985,0,0.098,0,0,263990,14036,clean clone; release 2.0 partition to the bit; PASS (29 passed); release bars PASS (30 passed)
+release-12,ics_top,58657c3,signoff,0.553,0,0.105,0,0,431390,26771,release 3.0.1: supply bus rails 6 um apart; make signoff 0 steps failed; PASS (30 passed); release bars PASS (31 passed); wide-line space 0 markers (6 on release 3.0); IR 0.993%; EM 84.0%; handoff-check FAIL 10.9 ps
