@@ -57,10 +57,11 @@ once with the project's file and once with the stand-alone one, and fails
 when a worst slack differs by more than 5 ps. The pin is the one nearest the
 mean at all three corners together, while a one-corner session picks the
 nearest at its own corner, so you should expect a few ps at the port paths.
-On the clock tree of release 3.0 no register clock pin lies within 5 ps of
-the mean at every corner, and the top's comparison fails at 10.9 ps on port
-setup at the fast corner, where port paths have 2.7 ns of slack; the
-manifest records that verdict (run release-11).
+On the clock tree of release 3.0, which release 3.0.1 keeps, no register
+clock pin lies within 5 ps of the mean at every corner, and the top's
+comparison fails at 10.9 ps on port setup at the fast corner, where port
+paths have 2.7 ns of slack; the manifest records that verdict (runs
+release-11 and release-12).
 
 Top ports
 ---------
