@@ -144,8 +144,10 @@ and were not checked inside.
 What was not run
 ----------------
 
-CI was not run on ``58657c3`` itself; it ran on the commit that records
-this run (see the project's README). The kit's DRC deck was run alone only
+CI was not run on ``58657c3`` itself. ``.ci/run`` passed in a clean clone
+of ``09c2b23``, which holds this record and the generated tables, in
+10.5 minutes (14:49 to 15:00 UTC) with an empty HOME, the wide-line space
+check's self-test included. The kit's DRC deck was run alone only
 with its TopMetal2 table, and its LVS deck not at all. The kit's rules for
 wide Metal1 to Metal5 lines (M1.e, M1.f, Mn.e, Mn.f) are written in its deck
 as TM2.bR is; whether the deck finds their cases was not tried. No
