@@ -72,8 +72,9 @@ signoff ics_top                           SIGNOFF PASS, 30 passed
 ``make reports``                          ``reports: 0 steps failed``
 ``make handoff``                          19 views; the manifest records handoff-check FAIL at ics_top, 10.9 ps
                                           against 5 ps, and PASS at ics_path, 0.6 ps
-sign-off DRC with the kit's extra rules   FAIL, 3,072 markers of metal1_pin_Offgrid, on release 3.0 and on release
-(top, ``--only drc``)                     3.0.1 alike (``release-12/drc_extra_rules.txt``), all in the kit's SRAM
+sign-off DRC of the top with the          FAIL, 3,072 markers of metal1_pin_Offgrid from the kit's main rules, on
+partitions checked inside                 release 3.0 and 3.0.1 alike (``release-12/drc_partitions_inside.txt``), all
+(``--only drc``, no partition run)        in the kit's SRAM of the partitions
 ========================================  ==============================================================================
 
 The check lines of the release bars are in ``release-12/release_bars.txt``,
@@ -116,30 +117,52 @@ The kit's rule TM2.bR
 
 The sign-off's DRC run on release 3.0 passed. Run again on the release 3.0
 top (the build of ``65ceb49``, whose GDS is release 3.0's to the bit) with
-``[decks] extra_rules = true`` added to ``signoff/ics_top.toml`` for the
-run only, its main deck logged rule TM2.bR and wrote no marker for it, and
-so did the kit's deck run alone on that GDS with its TopMetal2 table, its
-recommended rules on and the flat mode, and on two lines 16 um wide, 4 um
-apart over 300 um. ``checks/wide_space.py`` measures the rule from the
+``--only drc``, which runs the kit's main and extra rules as every sign-off
+run but the release bars does, its main deck logged rule TM2.bR and wrote
+no marker for it, and so did the kit's deck run alone on that GDS with its
+TopMetal2 table, its recommended rules on and the flat mode, and on two
+lines 16 um wide, 4 um apart over 300 um. ``checks/wide_space.py`` measures the rule from the
 kit's values. On release 3.0 it gives six markers, each 4.000 um apart, at
 y = 1,547.12 um, the middle of the gap between the rails, one for each VDD
 segment (336.37 um, four of 431.82 um and 95.45 um of run); on release
 3.0.1 none.
 
-The kit's extra rules
----------------------
+The kit's rules in the sign-off's DRC
+-------------------------------------
 
-With the extra rules added (the same runs as above, 2,508 s on release 3.0
-and 2,122 s on release 3.0.1), the sign-off's DRC failed at both releases
-on one rule, metal1_pin_Offgrid, with 3,072 markers; the extra-rule decks
-themselves wrote none. All 3,072 lie inside the four
-RM_IHPSG13_1P_256x48_c2_bm_bist instances of the partitions, 768 in each.
-The kit's GDS of that SRAM holds 513 Metal1 pin shapes with corners off the
-5 nm grid, 321 of them of zero area, in its bit-line drivers (384), its
-word-line drivers (128) and one clock buffer, as read from the kit's file. They are the kit's shapes and stay as delivered; the
-project's configuration leaves the extra rules out, as a release of a block
-of over 10,000 cells does. The SRAMs of the top are black boxes in that run
-and were not checked inside.
+The sign-off's DRC runs the kit's main and extra rules at both levels in
+``make signoff``: its deck item reads "ran 862 KLayout rules" at ics_path
+(227 s) and ics_top (552 s), with no marker. The release bars leave the
+extra rules out ("ran 590 KLayout rules"). At the top each partition is a
+black box, "ics_path (passed in build/signoff/ics_path/report.json)", and
+is not checked inside.
+
+The partitions checked inside
+-----------------------------
+
+The two ``--only drc`` runs of the top above (2,508 s on release 3.0 and
+2,122 s on release 3.0.1) were made in builds whose ``build/signoff`` held
+no run of the partition, so the top's DRC checked inside the partitions
+(``release-12/drc_partitions_inside.txt``). ``[decks] extra_rules = true``
+was written into the configuration for them; it is the sign-off's default,
+so they ran the same 862 rules as ``make signoff``. Both failed on one
+rule, metal1_pin_Offgrid (rule 3.1 of the kit's off-grid table), with
+3,072 markers, all in ``back.lyrdb``, the main deck's back-end part; its
+front-end and well parts and the six extra parts wrote none. All 3,072 lie
+inside the four RM_IHPSG13_1P_256x48_c2_bm_bist instances of the
+partitions, 768 in each. The kit's GDS of that SRAM holds 513 Metal1 pin
+shapes with corners off the 5 nm grid, 321 of them of zero area, in its
+bit-line drivers (384), its word-line drivers (128) and one clock buffer,
+as read from the kit's file. They are the kit's shapes and stay as
+delivered. The SRAMs of the top are black boxes in those runs and were not
+checked inside.
+
+This record first gave the extra rules as the markers' cause and said that
+the project's configuration leaves them out. Neither is so: the deck items of
+the sign-off runs of ``make signoff`` above and the marker files of the two
+``--only drc`` runs, read again, show that the extra rules run in every
+sign-off run but the release bars, and that the markers come from the main
+deck whenever the partitions are checked inside.
 
 What was not run
 ----------------
